@@ -8,26 +8,90 @@ Ports
 
 Every input of the request, policer, credit and APB interfaces is sampled on the rising edge of its clock into a register beside its pin, and every output comes from a register.
 
-============================================== ===== ===== ======== =========================================================
-Port                                           Dir   Width Clock    Description
-============================================== ===== ===== ======== =========================================================
-``clk``                                        in    1              Core clock, 900 MHz
-``rst_n``                                      in    1              Core reset, active low, asynchronous assertion
-``apb_clk``                                    in    1              APB clock, 100 MHz, asynchronous to ``clk``
-``apb_rst_n``                                  in    1              APB reset, active low, asynchronous assertion
-``req_valid``, ``req_data``                    in    1, 96 clk      Request, accepted at an edge where both valid and ready are high
-``req_ready``                                  out   1     clk      The engine can accept a request at the next edge
-``pol_valid``, ``pol_data``                    in    1, 66 clk      Storm-control update, no backpressure
-``eg0_valid`` .. ``eg3_valid``                 out   1     clk      One copy on the link in this cycle
-``eg0_data`` .. ``eg3_data``                   out   40    clk      Egress word
-``eg0_credit`` .. ``eg3_credit``               in    16    clk      One bit per port of the quadrant; a one returns one credit
-``rel_valid``, ``rel_handle``, ``rel_count``   out   1, 20, clk     Release, no backpressure
-                                                     12
-``apb_psel`` .. ``apb_pwdata``                 in    see   apb_clk  APB3 slave: select, enable, write, address (16), data (32)
-``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out  32,1,1 apb_clk APB3 read data, ready, error
-``scan_en``, ``scan_in``                       in    1, 8           Scan shift enable and chain inputs; hold at 0 in operation
-``scan_out``                                   out   8              Chain outputs
-============================================== ===== ===== ======== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 8 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``req_valid``, ``req_data``
+     - in
+     - 1, 96
+     - clk
+     - Request, accepted at an edge where both valid and ready are high
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - The engine can accept a request at the next edge
+   * - ``pol_valid``, ``pol_data``
+     - in
+     - 1, 66
+     - clk
+     - Storm-control update, no backpressure
+   * - ``eg0_valid`` .. ``eg3_valid``
+     - out
+     - 1
+     - clk
+     - One copy on the link in this cycle
+   * - ``eg0_data`` .. ``eg3_data``
+     - out
+     - 40
+     - clk
+     - Egress word
+   * - ``eg0_credit`` .. ``eg3_credit``
+     - in
+     - 16
+     - clk
+     - One bit per port of the quadrant; a one returns one credit
+   * - ``rel_valid``, ``rel_handle``, ``rel_count``
+     - out
+     - 1, 20, 12
+     - clk
+     - Release, no backpressure
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1, 1, 1, 16, 32
+     - apb_clk
+     - APB3 slave: select, enable, write, address, write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - apb_clk
+     - APB3 read data, ready, error
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     -
+     - Scan shift enable and chain inputs; held at 0 in operation
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Chain outputs
 
 ``req_ready`` is low at every edge at which the core is in reset or stalled. A request is accepted at an edge where ``req_valid`` and ``req_ready`` are both high. ``req_data`` may change freely while ``req_valid`` is low, and should be held while ``req_valid`` is high and ``req_ready`` is low (a request that is withdrawn before it is accepted is simply not accepted).
 
@@ -73,7 +137,7 @@ Bits     Field      Meaning
 Release
 ~~~~~~~
 
-``rel_valid`` is high for one cycle for each accepted request, with ``rel_handle`` the request's handle and ``rel_count`` the number of its copies that were queued for egress (0 to 2,112). At most one release is given per cycle. A release is sent after every copy of the request has been queued, dropped or masked, and may come before the queued copies have left on their links. Releases of different requests may come in any order.
+``rel_valid`` is high for one cycle for each accepted request, with ``rel_handle`` the request's handle and ``rel_count`` the number of its copies that were queued for egress (0 to 2,111: at most 63 bitmap copies, since the ingress port is pruned, and 2,048 list copies). At most one release is given per cycle. A release is sent after every copy of the request has been queued, dropped or masked, and may come before the queued copies have left on their links. Releases of different requests may come in any order.
 
 Credits
 ~~~~~~~
@@ -137,7 +201,8 @@ The 39-bit stored word is ``{check[6:0], data[31:0]}``. The code is a Hamming co
 Syndrome     Parity error     Outcome
 ============ ================ ==========================================================
 0            0                No error
-any          1                Single-bit error, corrected (a syndrome of 0 names check bit 6)
+0 to 38      1                Single-bit error, corrected (a syndrome of 0 names check bit 6)
+39 to 63     1                Uncorrectable, handled as a double-bit error
 not 0        0                Double-bit error, not corrected
 ============ ================ ==========================================================
 
@@ -158,7 +223,7 @@ List copies
 
 A request with ``group`` set whose record has ``list_valid`` set walks the list from ``head``. Each node read gives at most one copy, with the request's handle and the node's rewrite index. A node whose target is a port gives a copy to that port. A node whose target is LAG ``L`` gives a copy to the lowest-numbered port that the map puts in LAG ``L`` and whose bit is set in ``designated[bucket]``, and gives no copy when there is none. List copies are not masked by storm, isolation or pruning masks. So a list may send a copy back to the ingress port, and a routed group that must not do so leaves that port out of its list.
 
-A walk ends at a node with ``last`` set, after that node's copy. It also ends at a node with a double-bit error, which gives no copy and sets ``STATUS.double_error``, and after its 2,048th node read, which sets ``STATUS.walk_limit`` (the 2,048th node still gives its copy). A single-bit error is corrected and sets ``STATUS.corrected``.
+A walk ends at a node with ``last`` set, after that node's copy. It also ends at a node with a double-bit error, which gives no copy and sets ``STATUS.double_error``, and after its 2,048th node read, which sets ``STATUS.walk_limit`` when that node neither ends the list nor has a double-bit error (the 2,048th node still gives its copy). A single-bit error is corrected and sets ``STATUS.corrected``.
 
 Queues, drops and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +281,7 @@ Address           Table               Access     Word
 other                                 error      PSLVERR, no effect, reads 0
 ================= =================== ========== ==================================================
 
-A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. Software writes the low word first. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
+A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. Software writes the low word first. One hold register serves every 64-bit table, and it takes no reset. Unused register bits read 0, and ``target[5]`` of a LAG target is ignored. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
 
 An access completes with ``PSLVERR`` high, no effect and read data 0 when its address is not mapped, when the APB reset is asserted, or when the core is in reset. After ``rst_n`` is released, accesses may still complete with an error for up to 4 ``apb_clk`` cycles, and then complete normally.
 

@@ -109,16 +109,16 @@ The corrected node word is registered before the LAG pick, which compares all 64
 Memories
 --------
 
-==================================== ====================== ===== =================== ===========================
-Use                                  Macro                  Count Wrapper             Notes
-==================================== ====================== ===== =================== ===========================
-Flood membership, 1,024 domains      ``fakeram_256x64``     4     ``mre_sram_256x64`` bank by domain[9:8]
-Group bitmaps, 512 groups            ``fakeram_256x64``     2     ``mre_sram_256x64`` bank by group[8]
-Group records                        ``fakeram7_256x32``    2     ``mre_sram_256x32`` bank by group[8]
-List nodes, 2,048                    ``fakeram7_2048x39``   1     ``mre_sram_2048x39`` 32 data + 7 check bits
-Port isolation                       ``fakeregfile_64x64``  1     ``mre_rf_64x64``    1R1W
-Copy queues, 16 per port             ``fakeregfile_128x64`` 4     ``mre_rf_128x64``   1R1W, two copies per word
-==================================== ====================== ===== =================== ===========================
+=============================== ====================== ===== ==================== =========================
+Use                             Macro                  Count Wrapper              Notes
+=============================== ====================== ===== ==================== =========================
+Flood membership, 1,024 domains ``fakeram_256x64``     4     ``mre_sram_256x64``  bank by domain[9:8]
+Group bitmaps, 512 groups       ``fakeram_256x64``     2     ``mre_sram_256x64``  bank by group[8]
+Group records                   ``fakeram7_256x32``    2     ``mre_sram_256x32``  bank by group[8]
+List nodes, 2,048               ``fakeram7_2048x39``   1     ``mre_sram_2048x39`` 32 data and 7 check bits
+Port isolation                  ``fakeregfile_64x64``  1     ``mre_rf_64x64``     1R1W
+Copy queues, 16 per port        ``fakeregfile_128x64`` 4     ``mre_rf_128x64``    1R1W, two copies per word
+=============================== ====================== ===== ==================== =========================
 
 SRAM read data is valid only in the cycle after a read, and the unit registers it then. The register files return the old word for a read of the address being written. The kit ships no usable model for the register files, so ``tb/models/`` holds our own models of all five macros.
 

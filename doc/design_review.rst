@@ -1,0 +1,99 @@
+Umangite-MRE design review
+==========================
+
+The plan was reviewed twice by engineers who had no part in writing it, who worked concrete cases through it. Every case that failed is listed below with its fix and the test or run that covers it. Testbench runs are named by their ``+test`` option, and model tests are those of the Python reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Handle, rewrite index and class made a 34-bit descriptor, so a flood with rewrite index 0x9A4 left as 0x1A4.
+     - high
+     - The descriptor holds the handle and the 12-bit rewrite index. The class stays in the resolver.
+     - Model tests ``test_full_rewrite_index_in_a_flood`` and ``test_full_rewrite_index_in_a_list`` (0xFFF, 0x9A4), ``+test=random``
+   * - R2
+     - The next walk was chosen before the returning end bit was known. Two 3-node lists with a third waiting took 8 cycles for 6 nodes.
+     - high
+     - Two registered candidates, picked by the corrected end bit.
+     - ``+test=workload`` (``node_rate``)
+   * - R3
+     - A slow port kept its credits, its full queue backed up staging, expander and walker, and ``req_ready`` fell.
+     - high
+     - A copy for a full queue is dropped, counted and left out of the release count.
+     - ``+test=credits``, ``+test=workload`` (``request_rate_blocked``, ``node_rate_blocked``)
+   * - R4
+     - Root gates were closed in reset, so quadrant 0 pointers, ``eg0_valid`` and the table acknowledge toggle kept power-up values.
+     - high
+     - Gate enable flops are forced to one in reset, and the minimum reset covers one edge per gate level.
+     - Four-state reset simulation and gate-level runs from random and all-ones starts, not run yet
+   * - R5
+     - A core reset alone after an odd number of accesses repeated an access. An APB reset alone let the core sample address and data while they were cleared.
+     - high
+     - Each side gets the other's reset through a synchronizer. Both toggles are held at zero in either reset and the access ends with PSLVERR.
+     - ``+test=reset_apb``
+   * - R6
+     - A port with no credits left got four back during a core reset, so a counter restarted at 8 overran its partner. A policer update was lost.
+     - high
+     - ``rst_n`` also resets the egress partners and the policer. Counters restart at 8 and storm masks at zero.
+     - ``+test=reset_core``, model test ``test_core_reset_clears_registers_but_not_tables``
+   * - R7
+     - Floods alternating between two single-quadrant domains ran at one copy per cycle.
+     - medium
+     - The expander also holds the next bitmap, and its second lane may take a copy from it. ``copy_rate`` counts every cycle.
+     - ``+test=workload`` (``copy_rate``, ``copy_rate_random``)
+   * - R8
+     - Port 5 in a group's bitmap and at the end of its 30-node list. The younger request's bitmap copy came long before the older one's list copy.
+     - medium
+     - No order is promised between bitmap and list copies.
+     - ``+test=order``
+   * - R9
+     - ``rst_n`` fell just before an edge with valid and ready high, and the transfer completed into a register being cleared.
+     - medium
+     - Port handshakes are ANDed with the reset synchronizer output, which falls at once.
+     - ``+test=reset_phase``
+   * - R10
+     - The 20.33 um node macro did not fit its 20 um strip. Only M6 crosses a macro east to west.
+     - medium
+     - A 23 um strip, crossed by the copies on M6.
+     - Floorplan check (overlaps, halos), not run yet
+   * - R11
+     - A 12 um west band left rows too short for taps, so about 480 flops broke the tap rule.
+     - medium
+     - An 18 um band, and the isolation file moves into the resolver channel.
+     - Floorplan check (taps per row segment) and ``signoff --early``, not run yet
+   * - R12
+     - At SS with RVT, correction and LAG pick in one cycle took about 1,100 ps against 1,010 ps.
+     - medium
+     - The corrected node word is registered and the LAG pick takes the next cycle.
+     - Placed timing at SS, not run yet. ``+test=workload`` (``first_copy_latency``)
+   * - R13
+     - The ECO's incremental route could move clock wires, and the frozen clock-tree check would not see the latency change.
+     - medium
+     - The ECO routes with every clock net held as a special net and splices the wiring back.
+     - Clock-arrival comparison before and after the ECO at each corner, not built yet
+   * - S1
+     - A packet that made no copies got no release, and the buffer manager leaked its handle.
+     - high
+     - Exactly one release per accepted request, count 0 included, once every copy is queued, dropped or masked.
+     - ``+test=random`` (count-0 releases, one release per handle), model test ``test_zero_copy_requests_release_count_zero``
+   * - S2
+     - A table write stole a node read, and a younger walk of the same group overtook the older one.
+     - medium
+     - A third registered candidate bit lets the older context go first.
+     - ``+test=order``
+   * - S3
+     - Reset assertion reached synchronous-reset flops part way through a cycle and could half write a table row.
+     - high
+     - Synchronous resets come through two further flops, and the port gates stay closed until they release.
+     - ``+test=reset_phase``, ``+test=reset_min``
+   * - S4
+     - A list that visits one port twice cannot keep request order per group at one node per cycle.
+     - medium
+     - Order is defined per list node.
+     - ``+test=order``
