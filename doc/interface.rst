@@ -312,9 +312,10 @@ Requests that meet
 Case                                                             Outcome
 ================================================================ ===============================================================
 APB write to a table entry that a request or a walk reads        The request sees the old or the new entry, never a mix of the
-around the same time                                             two halves. It sees the new one when it is accepted 8 or more
-                                                                 ``clk`` cycles after the access completes on APB, and the
-                                                                 old one when it is accepted before the access starts.
+around the same time                                             two halves. A request accepted 8 or more ``clk`` cycles after
+                                                                 the access completes on APB sees the new entry. A request
+                                                                 accepted earlier, and every node, LAG map entry and designated
+                                                                 mask that a walk reads while the write lands, may see either.
 Policer update while requests are being masked                   An update at edge ``e`` applies to every request accepted at
                                                                  ``e`` or later, and to none accepted at ``e - 4`` or earlier;
                                                                  for requests in between the order is free.

@@ -88,8 +88,9 @@ Edge Bitmap request                                    List request
 1    request in the skid stage of ``mre_req_in``       same
 2    bank, bitmap and isolation addresses taken by     record bank address taken
      the SRAMs
-3    bank outputs selected and registered              group record registered
-4    masks applied, tag taken, result registered       context allocated, head at the node address
+3    bank outputs selected, masked and registered      group record registered
+4    tag taken, bitmap job registered                  tag taken, context allocated, head at the node
+                                                       address
 5    expander holds the bitmap                         node word in the node output register
 6    first two copies out of the expander              corrected node word registered
 7    staging FIFO                                      LAG pick, copy registered
