@@ -281,9 +281,9 @@ Address           Table               Access     Word
 other                                 error      PSLVERR, no effect, reads 0
 ================= =================== ========== ==================================================
 
-A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. Software writes the low word first. One hold register serves every 64-bit table, and it takes no reset. Unused register bits read 0, and ``target[5]`` of a LAG target is ignored. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
+A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. Software writes the low word first. One hold register serves every 64-bit table, and ``rst_n`` clears it. Unused register bits read 0, and ``target[5]`` of a LAG target is ignored. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
 
-An access completes with ``PSLVERR`` high, no effect and read data 0 when its address is not mapped, when the APB reset is asserted, or when the core is in reset. After ``rst_n`` is released, accesses may still complete with an error for up to 4 ``apb_clk`` cycles, and then complete normally.
+An access completes with ``PSLVERR`` high, no effect and read data 0 when its address is not mapped or when the core is in reset. After ``rst_n`` is released, accesses may still complete with an error for up to 5 ``apb_clk`` cycles, and then complete normally. While ``apb_rst_n`` is asserted ``apb_pready`` stays low, so no access completes.
 
 Resets
 ------
@@ -297,8 +297,8 @@ Reset           What it does
                 edge. Requests, policer updates and credits are ignored while it is asserted. The egress partners,
                 the policer and the ingress pipeline are reset with the core. APB accesses complete with PSLVERR.
 ``apb_rst_n``   Resets the APB slave. ``apb_pready`` falls as soon as ``apb_rst_n`` falls. An access in progress is
-                abandoned: if its write had already reached the core it takes effect, otherwise not. The packet path
-                is not disturbed.
+                abandoned: if it had already reached the core it is performed but not answered, otherwise not.
+                The packet path is not disturbed.
 =============== ================================================================================================
 
 Each reset must be held low for at least 8 rising edges of ``clk`` and 4 rising edges of ``apb_clk``, with both clocks running. That covers the two-stage synchronizer, the two further reset flops, one edge for each of the two levels of clock gates, and the synchronizer on the other side of the APB crossing. Neither reset clears a table.
