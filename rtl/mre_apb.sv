@@ -100,7 +100,16 @@ module mre_apb (
     end
   end
 
-  a_single_cycle_ready: assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0)
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  a_single_cycle_ready: assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0 || !checked)
     !(apb_pready && $past(apb_pready)));
 
 endmodule

@@ -47,6 +47,15 @@ module mre_copy_router
   assign lane_ready = ready;
   assign wk_ready = ready;
 
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   for (genvar q = 0; q < QUADS; q++) begin : g_fifo
     entry_t               storage [DEPTH];
     logic [POINTER_W-1:0] read_pointer;
@@ -122,8 +131,8 @@ module mre_copy_router
       end
     end
 
-    a_one_lane: assert property (@(posedge clk) disable iff (rst) !(lane_hit0 && lane_hit1));
-    a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    a_one_lane: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !(lane_hit0 && lane_hit1));
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       count <= (POINTER_W+1)'(DEPTH));
   end
 

@@ -261,14 +261,23 @@ module mre_expander
 
   assign busy = current_valid || next_valid || (|lane_valid) || bm_done_valid || spare_valid;
 
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Invariants
-  a_bitmap_not_empty: assert property (@(posedge clk) disable iff (rst)
+  a_bitmap_not_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !bm_valid || (|bm.bitmap));
-  a_lanes_apart: assert property (@(posedge clk) disable iff (rst)
+  a_lanes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !(&lane_valid) || (lane[0].port[5:4] != lane[1].port[5:4]));
-  a_second_needs_first: assert property (@(posedge clk) disable iff (rst)
+  a_second_needs_first: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !lane_valid[1] || lane_valid[0]);
-  a_done_fits: assert property (@(posedge clk) disable iff (rst)
+  a_done_fits: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !(spare_valid && (&finished)));
 
 endmodule

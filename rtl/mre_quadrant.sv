@@ -176,6 +176,15 @@ module mre_quadrant
     .wmask (write_mask)
   );
 
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Counts, pointers and credits
   for (genvar p = 0; p < QUAD_PORTS; p++) begin : g_port
     logic arrives;
@@ -205,8 +214,8 @@ module mre_quadrant
       end
     end
 
-    a_credit_held: assert property (@(posedge clk) disable iff (rst) !leaves || credited[p]);
-    a_count_range: assert property (@(posedge clk) disable iff (rst)
+    a_credit_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !leaves || credited[p]);
+    a_count_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       count[p] <= LENGTH_W'(QUEUE_DEPTH));
   end
 
@@ -236,7 +245,7 @@ module mre_quadrant
 
   assign busy = (|queued) || read_valid || data_valid || eg_valid || (|credit_early);
 
-  a_read_not_written: assert property (@(posedge clk) disable iff (rst)
+  a_read_not_written: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !(enqueue && read_valid && write_address == read_address
       && write_mask[32] == read_half));
 

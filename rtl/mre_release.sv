@@ -128,6 +128,15 @@ module mre_release
   logic [TAGS-1:0]                 complete;
   logic [TAGS-1:0]                 pick;
 
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
     logic                  born;
     logic                  touched;
@@ -190,18 +199,18 @@ module mre_release
     assign complete[t] = live[t] & ~bitmap_open[t] & ~list_open[t] & (in_flight[t] == '0);
 
     // Invariants
-    a_born_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_born_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       !born || !live[t]);
-    a_event_live: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_event_live: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       !(|{copy_hit, result_hit, bitmap_close, list_close}) || live[t] || born);
-    a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       !(live[t] || born)
       || ({1'b0, flight_base} + (FLIGHT_W+1)'(arrived) >= (FLIGHT_W+1)'(settled)));
-    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       !(live[t] || born)
       || ({1'b0, flight_base} + (FLIGHT_W+1)'(arrived) - (FLIGHT_W+1)'(settled)
           <= (FLIGHT_W+1)'({FLIGHT_W{1'b1}})));
-    a_quiet_release: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_quiet_release: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
       !pick[t] || !(|{copy_hit, result_hit, bitmap_close, list_close}));
   end
 
@@ -293,9 +302,9 @@ module mre_release
 
   assign busy = ~&free;
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !alloc_valid || (free_tag_valid && (alloc_tag == free_tag)));
-  a_live_not_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_live_not_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     (live & free) == '0);
 
 endmodule

@@ -130,7 +130,16 @@ module mre_req_in
   assign out_storm = output_q.sampled ? output_q.storm : storm_mask[output_q.request.cls];
   assign busy = input_q.valid | output_q.valid | skid_q.valid;
 
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // No request is accepted over one that cannot move
-  assert property (@(posedge clk) disable iff (rst) !accept || !input_q.valid || input_moves);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !accept || !input_q.valid || input_moves);
 
 endmodule

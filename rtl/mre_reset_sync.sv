@@ -1,13 +1,15 @@
 // Reset synchronizer: asynchronous assertion, synchronous release.
-// port_open falls as soon as rst_n falls and closes the port handshakes.
-// rst is the synchronous reset of the domain; it passes two more flops so
-// that its assertion is synchronous too, and port_open stays low until it
-// has been released.
-module mre_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  output logic port_open,
-  output logic rst
+// rst is the synchronous reset of the domain. It passes two more flops after
+// the synchronizer, so that its assertion is synchronous too.
+// port_open has one flop per port group, placed beside its pins. Each falls as
+// soon as rst_n falls, and rises at the edge at which rst is released.
+module mre_reset_sync #(
+  parameter int PORT_GATES = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  output logic [PORT_GATES-1:0] port_open,
+  output logic                  rst
 );
 
   logic sync1_n;
@@ -33,6 +35,14 @@ module mre_reset_sync (
   end
 
   assign rst = !hold2_n;
-  assign port_open = sync2_n & hold2_n;
+
+  // Port gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open <= '0;
+    end else begin
+      port_open <= {PORT_GATES{hold1_n}};
+    end
+  end
 
 endmodule

@@ -376,10 +376,19 @@ module mre_resolver
   assign busy = read_valid | queue[0].valid | bm_main_valid | bm_skid_valid
               | table_pending | table_read_wait | table_ack_q;
 
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst) !read_valid || !queue[2].valid || advance);
-  assert property (@(posedge clk) disable iff (rst) !bm_push || !bm_skid_valid);
-  assert property (@(posedge clk) disable iff (rst) !bm_valid || bm.bitmap != '0);
-  assert property (@(posedge clk) disable iff (rst) !(table_mine && (table_pending || table_read_wait)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !read_valid || !queue[2].valid || advance);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !bm_push || !bm_skid_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !bm_valid || bm.bitmap != '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked) !(table_mine && (table_pending || table_read_wait)));
 
 endmodule

@@ -309,9 +309,18 @@ module mre_tables
               | (~armed & ~req_seen)
               | (apb_down & ack_toggle);
 
-  a_disarmed_quiet: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Assertions hold from the first reset on, so a random start state can't trip them
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  a_disarmed_quiet: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     armed || !ack_toggle);
-  a_single_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_single_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checked)
     !tbl_valid || waiting);
 
 endmodule
