@@ -1,0 +1,60 @@
+# Tool commands and options of the mre flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LAYOUT_THREADS = 8
+PYTHON ?= python3
+
+# Synthesis
+GATESYN = gatesyn
+SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(LAYOUT_THREADS) $(GATESYN) tools/synth.tcl
+
+# Place and route: the ORFS flow with laypnr as its OpenROAD
+OPENROAD_EXE = /usr/local/bin/laypnr
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(MRE_BUILD)/orfs \
+  MRE_BUILD=$(MRE_BUILD) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS)
+# A session of our own on a saved stage
+LAYOUT = $(OPENROAD_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
+# laypnr draws no pictures and OpenROAD can't read laypnr's databases, so
+# pictures come from OpenROAD on the DEF.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(LAYOUT_THREADS) -exit
+
+# Messages in the layout logs that fail the CI flow
+LAYOUT_LOG_FAULTS = tools/layout_faults.txt
+
+# Simulation
+POPPY = poppy
+SIMULATE = $(POPPY) sim
+
+# Equivalence
+# The includer sets MRE_BUILD and RTL_FILES.
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the resolved folder with its inputs one level below.
+EQCHECK = eqcheck
+EQCHECK_BUDGET_S = 3600
+EQCHECK_DIR = $(MRE_BUILD)/eqcheck
+MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+EQCHECK_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+
+# The placed netlist against the RTL, with scan held off and the scan
+# outputs taken off both sides. The macros and the kit's clock gate are
+# library cells to the reference, so both sides compare them at their pins.
+$(EQCHECK_DIR)/pass: $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/synth/mre.v tools/eqcheck/job.yaml tools/eqcheck/remove_port.py $(RTL_FILES)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top mre $(foreach lib,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/remove_port.py scan_out $(MRE_BUILD)/place/mre.v $(EQCHECK_DIR)/in/net.v
+	cp -r $(MRE_BUILD)/synth/hints $(EQCHECK_DIR)/in/hints
+	sed -e 's|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),"$(lib)",)|; s|, *\]|]|' \
+	  -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.log || tail -20 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved equivalent"; exit 1; fi
+	touch $@
