@@ -1,0 +1,40 @@
+"""The floorplan check must catch a macro turned R90 and fail on input it can't read."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+TURNED = os.path.join(ROOT, "tests", "cases", "macro_r90.def")
+
+
+def run(*args):
+    return subprocess.run([sys.executable, CHECK, *args], capture_output=True, text=True)
+
+
+def test_turned_macro_fails():
+    result = run("--def", TURNED)
+    assert result.returncode == 1
+    assert "FAIL  macro orientation: macro_0 W" in result.stdout
+
+
+def test_upright_macros_pass(tmp_path):
+    upright = tmp_path / "upright.def"
+    with open(TURNED) as source:
+        upright.write_text(source.read().replace(" W ;", " N ;"))
+    result = run("--def", str(upright))
+    assert result.returncode == 0, result.stdout
+
+
+def test_missing_input_fails(tmp_path):
+    result = run("--def", str(tmp_path / "missing.def"))
+    assert result.returncode == 2
+    assert "missing.def" in result.stderr
+
+
+def test_unreadable_chains_fail(tmp_path):
+    broken = tmp_path / "chains.json"
+    broken.write_text("{")
+    result = run("--def", TURNED, "--chains", str(broken))
+    assert result.returncode == 2
