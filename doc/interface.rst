@@ -236,8 +236,8 @@ Order
 At each port:
 
 * bitmap copies leave in the order in which their requests were accepted;
-* list copies made from the same list node leave in the order in which their requests were accepted;
-* there is no order between a bitmap copy and a list copy, nor between list copies made from different nodes.
+* list copies made from the same list node for requests to the same group leave in the order in which their requests were accepted;
+* there is no order between a bitmap copy and a list copy, nor between list copies made from different nodes or for different groups, even where two groups' lists share nodes.
 
 So two requests A then B to a group whose list visits port 5 twice (nodes 1 and 2) may give A1, B1, A2, B2 at port 5, but never B1 before A1 nor B2 before A2.
 
