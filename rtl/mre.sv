@@ -1,6 +1,6 @@
 // Flood and multicast replication engine
 module mre #(
-  parameter int WALKER_CONTEXTS = 8
+  parameter int WALKER_CONTEXTS = 12
 ) (
   // Clocks and resets
   input  logic         clk,
