@@ -105,7 +105,25 @@ Walker loop
 
 Each context has at most one node read in flight. The node memory takes the address at edge n, the word is in the node output register at edge n+1, and the next address must be at the memory by edge n+2. One context reads a node every two cycles, and two or more interleaved contexts read one node per cycle. The loop runs from the node output register through correction of the 11 pointer bits and a one-hot select to the address. The issue choice is made a cycle ahead and registered as two candidates: the context whose node is returning, and the oldest other ready context, whose pointer is held in a register. A third registered bit says that the other candidate is older than the returning one. The corrected end-of-list bit and that bit pick between the two candidates, so a list's end wastes no read slot, and after a table write takes a node cycle the older context goes first again. When a copy cannot enter its staging FIFO every context stalls, so copies of two packets from one node reach a port in request order.
 
-The corrected node word is registered before the LAG pick, which compares all 64 map entries with the LAG, ANDs the members with the designated mask and encodes the lowest set bit in the next cycle.
+The node output register is a walker register that takes the macro's output, so the loop starts from a flop. Copies leave through a five-entry queue, and a context issues only while the reads in flight and the queued copies number fewer than five, which is the least that keeps one node per cycle. The corrected node word is registered before the LAG pick, which compares all 64 map entries with the LAG, ANDs the members with the designated mask and encodes the lowest set bit in the next cycle.
+
+Unit details
+~~~~~~~~~~~~
+
+Each waiting request in ``mre_req_in`` keeps the storm mask of its class as it stood two edges after it was accepted, so a policer update reaches exactly the requests that the interface page allows, however long the resolver stalls them.
+
+The expander picks its two quadrants in round-robin order, starting after the last quadrant it served. A fixed lowest-first order leaves single-copy cycles at the end of every other 63-copy flood.
+
+A queue slot that the scheduler has picked stays taken until the register file has read it, so the read and the write of one cycle never meet on one half-word. A copy that arrives in the cycle after a full queue's pick is therefore still dropped.
+
+The release unit registers every event on entry and sends a release two cycles after a packet's last event, and the tag is free again in the cycle after its release.
+
+After a core reset the table engine takes no access until it has seen the synchronized request toggle at zero once. That relies on the core reset lasting at least 4 ``apb_clk`` edges. The core's held answer takes no reset, because the APB side may read it after a core reset.
+
+Size
+----
+
+At ``WALKER_CONTEXTS`` = 8 the first synthesis gave 32,854 cells and placement 40,636 instances with taps (run record "Run 02: first synthesis and the size of the walker"). The plan's estimate of 48,000 placed instances assumed more logic than the units need. ``WALKER_CONTEXTS`` is therefore 12, the top of the accepted range, which gives 33,961 synthesized cells. The planned size is corrected to about 45,000 placed instances with the clock tree and repair buffers, to be confirmed by the routed layout.
 
 Memories
 --------
