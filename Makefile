@@ -6,6 +6,7 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 include tools/tools.mk
+include mk/ci.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
 LOGS = $(MRE_BUILD)/orfs/logs/asap7/mre/base
