@@ -100,6 +100,7 @@ module mre_tb;
       "workload": limit_us = 250.0;
       "credits":  limit_us = 200.0;
       "random":   limit_us = 120.0;
+      "ecc":      limit_us = 120.0;
       default:    limit_us = 80.0;
     endcase
     #(limit_us * 1000.0);

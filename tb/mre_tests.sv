@@ -421,6 +421,39 @@ package mre_tests_pkg;
       wait_drain();
       sb.drop_ok_mask = '0;
       check_drops();
+
+      // Walks of one group close together while floods fill the staging buffers of quadrant 0,
+      // so that the walks wait for room and for node writes
+      write_flood(1, '1);
+      for (int i = 0; i < 24; i++) begin
+        rnd_node[400 + i] = node_word(11'(401 + i), i == 23, port_target(i % 16), node_rewrite(400 + i));
+        write_node(400 + i, rnd_node[400 + i]);
+      end
+      write_record(5, record_word(11'd400, 1'b1, 1'b0));
+      for (int i = 0; i < 6; i++) begin
+        rnd_node[430 + i] = node_word(11'(431 + i), i == 5, port_target(16 + 5 * i), node_rewrite(430 + i));
+        write_node(430 + i, rnd_node[430 + i]);
+      end
+      write_record(6, record_word(11'd430, 1'b1, 1'b0));
+      wait_cycles(16);
+      sb.drop_ok_mask = 64'hFFFF;
+      bg_stop = 1'b0;
+      fork
+        node_rewriter(400, 24);
+      join_none
+      // Short walks first, so that the two walks of the long list start in later contexts
+      for (int round = 0; round < 48; round++) begin
+        for (int i = 0; i < 2 + round % 3; i++) send_flood(rng_below(4), 1, ingress, rng32());
+        for (int i = 0; i < round % 12; i++) send_group(rng_below(4), 6, ingress, rng32());
+        for (int i = 0; i < 2 + round % 2; i++) send_group(rng_below(4), 5, ingress, rng32());
+        for (int i = 0; i < 4; i++) send_flood(rng_below(4), 1, ingress, rng32());
+        wait_released();
+      end
+      bg_stop = 1'b1;
+      wait (bg_running == 0);
+      wait_drain();
+      sb.drop_ok_mask = '0;
+      check_drops();
     endtask
 
     // Credits and full queues
@@ -628,6 +661,14 @@ package mre_tests_pkg;
       apb_check(ADDR_STATUS);
       apb_write(ADDR_STATUS, 32'h0000_0004);
       apb_check(ADDR_STATUS);
+
+      // Sixteen walks of the loop at once, more than the walk contexts of any accepted size,
+      // so that every context meets the limit
+      for (int i = 0; i < 16; i++) send_group(rng_below(4), 10, ingress, rng32());
+      wait_drain(60000);
+      apb_check(ADDR_STATUS);
+      apb_write(ADDR_STATUS, 32'h0000_0006);
+      apb_check(ADDR_STATUS);
       apb_check(ADDR_FLIP_DATA);
       apb_check(ADDR_FLIP_CHECK);
     endtask
@@ -718,6 +759,31 @@ package mre_tests_pkg;
       pol_send(1, '0);
       wait_cycles(8);
       if (sb.zero_count_releases - start_zero < 20) bench_fail("zero-copy requests did not release with count 0");
+      check_drops();
+
+      // Every port in a LAG of two: port p with port p + 32, as LAG p % 32. Buckets 0 to 13
+      // designate the members in turn, 14 designates both and 15 neither.
+      foreach (map[p]) map[p] = {1'b1, 5'(p % 32)};
+      for (int b = 0; b < 16; b++)
+        for (int p = 0; p < 64; p++)
+          masks[b][p] = b == 14 || (b < 14 && (p / 32) == (b + p % 32) % 2);
+      load_lag_map(map);
+      load_designated(masks);
+      for (int p = 0; p < 64; p++) write_isolation(p, '1);
+      for (int l = 0; l < 32; l++)
+        write_node(300 + l, node_word(11'(301 + l), l == 31, {1'b1, 1'(rng32()), 5'(l)}, node_rewrite(300 + l)));
+      write_record(4, record_word(11'd300, 1'b1, 1'b0));
+      wait_cycles(16);
+      for (int p = 0; p < 64; p++) begin
+        send_flood(rng_below(4), 0, p, hash_for_bucket(4'(2 * rng_below(7))));
+        send_flood(rng_below(4), 0, p, hash_for_bucket(4'(2 * rng_below(7) + 1)));
+        if (p % 8 == 0) begin
+          send_group(rng_below(4), 4, p, hash_for_bucket(4'(p / 8)));
+          send_group(rng_below(4), 4, p, hash_for_bucket(4'(14 + (p / 8) % 2)));
+          send_flood(rng_below(4), 0, p, hash_for_bucket(4'(14 + (p / 8) % 2)));
+        end
+        if (p % 4 == 3) wait_drain();
+      end
       check_drops();
     endtask
 
