@@ -5,7 +5,7 @@ CI_OUT = build/ci
 
 ci-signoff:
 	rm -rf $(CI_OUT)/signoff
-	signoff run signoff/mre.toml --only lock,design,bench --out $(CI_OUT)/signoff
+	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
 
 ci-model:
 	$(PYTHON) -m pytest -q model tests
