@@ -371,6 +371,7 @@ package mre_model_pkg;
         o.has_bitmap = 1;
       end else begin
         o.record_id = entry_id(T_GRECORD, int'(r.group_id));
+        o.group = r.group_id;
         record = 32'(table_single(o.record_id, k));
         if (record[12]) begin
           o.base_id = entry_id(T_GBITMAP, int'(r.group_id));

@@ -192,11 +192,11 @@ package mre_scoreboard_pkg;
           bench_fail($sformatf("list copy of handle %05h at port %0d with rewrite %03h was not expected: %s",
                                o.handle, port, rewrite, o.describe()));
         o.list_left[key]--;
-        // Walks from the same head reach each node at the same steps: the k-th copy that a
+        // Walks of one group reach each node at the same steps: the k-th copy that a
         // node sends to a port leaves in request order among them
         visit = o.node_visits.exists(key) ? o.node_visits[key] + 1 : 1;
         o.node_visits[key] = visit;
-        order_key = {o.head, 12'(visit), key};
+        order_key = {2'd0, o.group, 12'(visit), key};
         if (last_node_seq.exists(order_key) && o.seq < last_node_seq[order_key])
           bench_fail($sformatf("port %0d: list copy %0d of handle %05h from node rewrite %03h left after one of a later request",
                                port, visit, o.handle, rewrite));
