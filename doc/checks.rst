@@ -1,0 +1,103 @@
+Umangite-MRE checks
+===================
+
+The sign-off command checks the testbench, equivalence, timing, the layout and the power grid of ``mre``. A few targets of the block are outside what it measures, and we check those with short scripts of our own. Each script takes its inputs as arguments, so the same script runs on the synthesized netlist now and on the clock-tree, routed and final databases as they appear. Every script exits 0 when its check passes, 1 when it fails, and 2 when it cannot run. A missing or unreadable input, a line it cannot parse, a simulation that ends without a verdict or a report without the section the script reads is always a failure, never a pass.
+
+Checks
+------
+
+================== ============================== ===================================================== =============================================
+Make target        Script                         What it measures                                      Limit
+================== ============================== ===================================================== =============================================
+``xcheck``         ``scripts/xcheck``             Control outputs in a four-state simulation after the  Every control output known at every edge
+                                                  minimum reset, on the RTL and on a netlist
+``vt-share``       ``scripts/vt_share.py``        SLVT cells as a share of the standard cells of a      At most 35% (the specification's SLVT limit)
+                                                  netlist or DEF
+``instance-count`` ``scripts/instance_count.py``  Standard-cell instances of a DEF before fill          Report only, against the planned 48,000
+``scan-shift``     ``scripts/scan_shift``         A pattern shifted through every chain of the stitched Every chain returns its pattern after its
+                                                  netlist                                               length, with the polarity its description
+                                                                                                        gives
+``idle-power``     ``scripts/idle_power``         Standard-cell power in the workload's idle phase as a At most 15% (the specification's idle power
+                                                  share of its full-load phase                          limit)
+``clock-report``   ``scripts/clock_report.tcl``   Insertion delay and skew of each clock at each        Report only
+                                                  corner, at the port registers and across the tree
+================== ============================== ===================================================== =============================================
+
+``make checks`` runs all six on the final design, as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
+
+Inputs
+------
+
+Each target has a variable for its input. Its default is the synthesized or placed design, and for the clock report the clock-tree stage. Other stages are given on the command line, for example ``make idle-power POWER_NETLIST=build/mre/final/mre.v``. A database of the layout flow is read through a DEF that ``tools/odb_to_def.tcl`` writes from it: the rule ``build/checks/def/STAGE.def`` makes one from any stage in the flow's results, such as ``4_cts`` or ``5_2_route``.
+
+================== =========================================== ==================================================================
+Variable           Default                                     On the final design
+================== =========================================== ==================================================================
+``XCHECK_NETLIST`` synthesized netlist                         final netlist (``build/mre/final/mre.v``)
+``VT_DESIGN``      synthesized netlist                         final DEF or netlist
+``COUNT_DEF``      placed DEF (``build/mre/place/mre.def``)    routed DEF before fill (``build/checks/def/5_2_route.def``)
+``SCAN_NETLIST``   placed netlist, chains in                   final netlist, same chain description
+                   ``build/mre/scan/chains.json``
+``POWER_NETLIST``  synthesized netlist                         final netlist, with ``POWER_SPEF`` and ``POWER_CORNER=SS``
+``CLOCK_DEF``      ``build/checks/def/4_cts.def``              final DEF, with ``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF``
+================== =========================================== ==================================================================
+
+Scratch files go to ``build/checks/``.
+
+Four-state reset check
+----------------------
+
+The testbench ``tests/xcheck_tb.sv`` is a small top of its own, not the sign-off bench. It starts with both resets low and every input at 0, and releases both resets at the end of the minimum reset of the interface page (Umangite-MRE interface, Resets): 8 rising edges of ``clk`` and 4 of ``apb_clk``. From then on it samples ``req_ready``, ``eg0_valid`` to ``eg3_valid``, ``rel_valid``, ``apb_pready`` and ``apb_pslverr`` 1 ps ahead of every rising edge of either clock, and any value other than 0 or 1 is an error. The stimulus is 300 idle ``clk`` cycles, the APB writes of the table entries that one flood request reads (flood membership, isolation row, LAG map entry of the ingress port and one designated mask), a read of ``STATUS``, the request itself and 300 more idle cycles. The run must also see exactly one copy and one release, so that a stimulus that never reached the engine cannot pass.
+
+The RTL runs with the kit's clock-gate model. A netlist runs with the kit's cell models, with their timing blocks off, and our macro models from ``tb/models/``. The kit has RVT models only, so the script writes LVT and SLVT copies of them under its work folder at each run.
+
+SLVT share
+----------
+
+The script counts the instances whose cell ends in ``_ASAP7_75t_R``, ``_L``, ``_SL`` or ``_SRAM`` and takes the ``_SL`` ones as SLVT. Taps, fill and decap cells are left out of both counts, because fill alone would dilute the share. A DEF is read from its ``COMPONENTS`` section and a netlist statement by statement, and a statement that is neither a declaration nor a cell instance fails the check.
+
+Instance count
+--------------
+
+The count covers every standard-cell instance of the DEF, taps included, and leaves out fill and decap cells and the macros, so a final DEF and the routed DEF before fill give the same count. The script prints the count and its ratio to the planned 48,000. It fails only when the DEF cannot be read, or when its ``COMPONENTS`` section holds another number of entries than it declares.
+
+Scan shift
+----------
+
+The testbench ``tests/scan_shift_tb.sv`` drives both clocks from one 100 MHz source, as in shift mode, resets the design, releases the resets and holds ``scan_en`` high. Each chain shifts its own 16-bit LFSR sequence in through its ``scan_in`` bit. After as many edges as the chain has flops, the bit on its ``scan_out`` must equal the bit sent that many edges earlier, inverted when the chain inverts, for 128 edges in a row. A chain that is one flop short or long, broken, or crossed with another fails.
+
+The script takes from the chain description only what it states: each chain's ports, its flop count and the polarity of each cell. The flop count must match the flops the chain lists. A missing netlist or chain description fails with "no stitched netlist".
+
+Idle power
+----------
+
+The workload run of the testbench (``+test=workload``) prints the bounds of a full-load phase and an idle phase (Umangite-MRE interface, Figures of the workload run). The script first runs the workload on the netlist to get those bounds, then runs it twice more under ``tests/power_tb.sv``, which instantiates the bench and writes a VCD of ``dut`` over one window and ends the run there. Each window is the middle microsecond of its phase, or the whole phase when it is shorter. OpenROAD then reads the netlist with the typical libraries (``--corner SS`` for the slow ones), the functional constraints and the VCD, and reports power. A routed netlist can bring its parasitics (``--spef``, or ``POWER_SPEF`` in make), without which only pin loads are counted.
+
+Standard-cell power is the sum of the sequential, combinational and clock groups of ``report_power``. The macro group is left out, because the limit is set on standard-cell power. The VCD must annotate every pin of the netlist, so that a window that misses part of the design cannot give a low figure.
+
+Clock report
+------------
+
+The script runs in OpenROAD at one corner a run, and ``make clock-report`` runs it at SS and FF. It reads a DEF with its clock tree and either the routed parasitics of that corner or an estimate from the placement. Arrivals are nominal, without the derates of the constraints, which are timing margins and not part of the tree.
+
+For each clock it takes the arrival of the rising edge at every register clock pin, macros included. The port registers are the first registers behind each input and ahead of each output, found through up to ten cells of port and hold buffers, with the clock, reset and scan ports left out. For each group the report gives the count, the earliest, mean and latest arrival (the insertion delay) and their spread (the skew), with the pins of the earliest and latest arrival. A clock whose register clock pins sit on its own port net has no tree, and the report fails.
+
+Bad inputs
+----------
+
+Each script has been seen to fail on a small bad input in ``tests/cases/``, and ``make test-checks`` repeats that. The same tests show that the good counterpart passes.
+
+=================================== ===================== ================================================================
+Bad input                           Script                Expected failure
+=================================== ===================== ================================================================
+``mre_reset_sync_cut.sv``           ``xcheck``            The reset synchronizer without its asynchronous clear: ``rst``
+                                                          is never asserted and the control outputs stay unknown
+``vt_share_over.v``                 ``vt_share.py``       Two of three logic cells SLVT
+``components_cut.def``              ``instance_count.py`` A DEF cut short inside ``COMPONENTS``
+``scan_short_chain.v`` and          ``scan_shift``        Chain 5 skips its first flop, one short of its description
+``scan_short_chain.json``
+``workload_no_idle.log``            ``idle_power``        A workload log without the idle phase's bounds
+``power_report_no_macro.log``       ``idle_power``        A power report without its macro row
+``clock_no_tree.def`` and           ``clock_report.tcl``  Two registers straight on the clock port, with no tree
+``clock_no_tree.sdc``
+=================================== ===================== ================================================================

@@ -1,0 +1,99 @@
+# Checks of our own beside the sign-off, included by the top Makefile after tools/tools.mk
+
+CHECKS_BUILD = $(CURDIR)/build/checks
+CHECK_RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_OPENROAD = openroad -no_init -threads 4 -exit
+
+SYNTH_NETLIST = $(MRE_BUILD)/synth/mre.v
+PLACED_NETLIST = $(MRE_BUILD)/place/mre.v
+PLACED_DEF = $(MRE_BUILD)/place/mre.def
+SCAN_CHAINS ?= $(MRE_BUILD)/scan/chains.json
+
+# Inputs of each check. Later stages are given on the command line, as in
+# make instance-count COUNT_DEF=build/checks/def/5_2_route.def
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+VT_DESIGN ?= $(SYNTH_NETLIST)
+COUNT_DEF ?= $(PLACED_DEF)
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+POWER_CORNER ?= TT
+POWER_SPEF ?=
+CLOCK_DEF ?= $(CHECKS_BUILD)/def/4_cts.def
+CLOCK_SDC ?= constraints/mre_func.sdc
+CLOCK_CORNERS ?= SS FF
+# Parasitics of a routed design at each corner, as CLOCK_SPEF_SS and
+# CLOCK_SPEF_FF; without them the placement is estimated.
+
+.PHONY: checks checks-early xcheck vt-share instance-count scan-shift idle-power clock-report test-checks
+
+# Every check on the final design, and the five that run before the clock
+# tree on the synthesized and placed design. Each check runs even when
+# another fails, and any failure fails the target.
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+FINAL_DIR = $(MRE_BUILD)/final
+
+checks: $(FINAL_DIR)/mre.def
+	@status=0; \
+	$(CHECKS_MAKE) xcheck vt-share scan-shift XCHECK_NETLIST=$(FINAL_DIR)/mre.v VT_DESIGN=$(FINAL_DIR)/mre.def \
+	  SCAN_NETLIST=$(FINAL_DIR)/mre.v || status=1; \
+	$(CHECKS_MAKE) instance-count COUNT_DEF=$(CHECKS_BUILD)/def/5_2_route.def || status=1; \
+	$(CHECKS_MAKE) idle-power POWER_NETLIST=$(FINAL_DIR)/mre.v POWER_CORNER=SS POWER_SPEF=$(FINAL_DIR)/mre_slow.spef \
+	  || status=1; \
+	$(CHECKS_MAKE) clock-report CLOCK_DEF=$(FINAL_DIR)/mre.def CLOCK_SPEF_SS=$(FINAL_DIR)/mre_slow.spef \
+	  CLOCK_SPEF_FF=$(FINAL_DIR)/mre_fast.spef || status=1; \
+	exit $$status
+
+checks-early:
+	@status=0; \
+	for target in xcheck vt-share instance-count scan-shift idle-power; do \
+	  $(CHECKS_MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
+# A stage's database as DEF, for OpenROAD
+$(CHECKS_BUILD)/def/%.def: $(CHECK_RESULTS)/%.odb tools/odb_to_def.tcl
+	@mkdir -p $(@D)
+	MRE_ODB=$< MRE_DEF=$@ $(OPENROAD_EXE) -no_init -threads 4 -exit tools/odb_to_def.tcl > $(@:.def=.log) 2>&1 \
+	  || { tail -20 $(@:.def=.log); exit 1; }
+
+# Four-state reset check on the RTL and on a netlist
+xcheck: $(XCHECK_NETLIST)
+	$(PYTHON) scripts/xcheck --rtl $(DESIGN_JSON) --cells $(CELL_MODELS) --work $(CHECKS_BUILD)/xcheck/rtl
+	$(PYTHON) scripts/xcheck --netlist $(XCHECK_NETLIST) --cells $(CELL_MODELS) --work $(CHECKS_BUILD)/xcheck/netlist
+
+# SLVT share of a netlist or DEF
+vt-share: $(VT_DESIGN)
+	$(PYTHON) scripts/vt_share.py $(VT_DESIGN)
+
+# Standard-cell instances before fill, against the planned count
+instance-count: $(COUNT_DEF)
+	$(PYTHON) scripts/instance_count.py $(COUNT_DEF)
+
+# Scan shift through every chain of the stitched netlist
+scan-shift: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+	  --work $(CHECKS_BUILD)/scan
+
+# Idle power against full load in the workload run (a few minutes)
+idle-power: $(POWER_NETLIST)
+	$(PYTHON) scripts/idle_power --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --platform $(PLATFORM_DIR) \
+	  --corner $(POWER_CORNER) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(CHECKS_BUILD)/power
+
+# Clock insertion delay and skew at each corner, once the tree exists
+define clock_corner
+	@MRE_DEF=$(CLOCK_DEF) MRE_SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MRE_CORNER=$(1) \
+	  $(if $(CLOCK_SPEF_$(1)),MRE_SPEF=$(CLOCK_SPEF_$(1))) \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/$(1).log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/clock/$(1).log; exit 1; }
+	@sed -n '/^Clock report/,/^clock_report:/p' $(CHECKS_BUILD)/clock/$(1).log
+
+endef
+
+clock-report: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS_BUILD)/clock
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner)))
+
+# Every check must fail on its bad input in tests/cases.
+test-checks:
+	$(PYTHON) -m pytest -q tests/test_checks.py

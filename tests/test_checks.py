@@ -1,0 +1,151 @@
+"""Each check script must fail on its bad input in tests/cases and on input it can't read."""
+
+import importlib.machinery
+import importlib.util
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SCRIPTS = os.path.join(ROOT, "scripts")
+PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+CELLS = os.path.join(PLATFORM, "verilog", "stdcell")
+
+
+def run(script, *args, env=None):
+    command = [sys.executable, os.path.join(SCRIPTS, script), *args]
+    if script.endswith(".tcl"):
+        command = ["openroad", "-no_init", "-threads", "2", "-exit", os.path.join(SCRIPTS, script)]
+    return subprocess.run(command, capture_output=True, text=True, env=dict(os.environ, **(env or {})))
+
+
+def case(name):
+    return os.path.join(CASES, name)
+
+
+# SLVT share and instance count
+def test_slvt_over_limit_fails():
+    result = run("vt_share.py", case("vt_share_over.v"))
+    assert result.returncode == 1
+    assert "vt_share: FAIL, SLVT share 66.67%" in result.stdout
+    assert "1 physical cells left out" in result.stdout
+
+
+def test_unread_netlist_line_fails(tmp_path):
+    netlist = tmp_path / "bad.v"
+    netlist.write_text("module mre (a);\n  input a;\n  BUFx2_ASAP7_75t_R #(1) u_buf (.A(a));\nendmodule\n")
+    result = run("vt_share.py", str(netlist))
+    assert result.returncode == 2
+    assert "line 3 not read" in result.stderr
+
+
+def test_missing_netlist_fails(tmp_path):
+    result = run("vt_share.py", str(tmp_path / "missing.v"))
+    assert result.returncode == 2
+    assert "missing.v" in result.stderr
+
+
+def test_cut_components_fail():
+    result = run("instance_count.py", case("components_cut.def"))
+    assert result.returncode == 2
+    assert "declares 4 entries and holds 3" in result.stderr
+
+
+def test_instance_count_reports(tmp_path):
+    whole = tmp_path / "whole.def"
+    with open(case("components_cut.def")) as source:
+        whole.write_text(source.read().replace("COMPONENTS 4 ;", "COMPONENTS 3 ;"))
+    result = run("instance_count.py", str(whole))
+    assert result.returncode == 0, result.stderr
+    assert "3 standard-cell instances (1 taps included" in result.stdout
+
+
+# Four-state reset check
+def test_cut_reset_synchronizer_fails(tmp_path):
+    result = run("xcheck", "--rtl", os.path.join(ROOT, "design.json"), "--replace", case("mre_reset_sync_cut.sv"),
+                 "--cells", CELLS, "--work", str(tmp_path))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "XCHECK unknown req_ready = x" in result.stdout
+    assert "xcheck rtl: FAIL" in result.stdout
+
+
+def test_rtl_passes(tmp_path):
+    result = run("xcheck", "--rtl", os.path.join(ROOT, "design.json"), "--cells", CELLS, "--work", str(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "xcheck rtl: PASS" in result.stdout
+
+
+def test_missing_netlist_fails_xcheck(tmp_path):
+    result = run("xcheck", "--netlist", str(tmp_path / "missing.v"), "--cells", CELLS, "--work", str(tmp_path))
+    assert result.returncode == 2
+    assert "missing.v: no such file" in result.stderr
+
+
+# Scan shift
+def test_short_chain_fails(tmp_path):
+    result = run("scan_shift", "--netlist", case("scan_short_chain.v"), "--chains", case("scan_short_chain.json"),
+                 "--cells", CELLS, "--work", str(tmp_path))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "SCAN chain 5: FAIL" in result.stdout
+    assert "SCAN chain 2: PASS" in result.stdout
+
+
+def test_mended_chain_passes(tmp_path):
+    mended = tmp_path / "mended.v"
+    with open(case("scan_short_chain.v")) as source:
+        lines = source.read().splitlines(keepends=True)
+    mended.write_text("".join(line.replace(".SI(scan_in[5])", ".SI(first_qn[5])") if " chain5_1 " in line else line
+                              for line in lines))
+    result = run("scan_shift", "--netlist", str(mended), "--chains", case("scan_short_chain.json"),
+                 "--cells", CELLS, "--work", str(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan_shift mended.v: PASS" in result.stdout
+
+
+def test_no_stitched_netlist_fails(tmp_path):
+    result = run("scan_shift", "--netlist", str(tmp_path / "mre.v"), "--chains", str(tmp_path / "chains.json"),
+                 "--cells", CELLS, "--work", str(tmp_path))
+    assert result.returncode == 2
+    assert "no stitched netlist" in result.stderr
+
+
+# Idle power
+def load_idle_power():
+    loader = importlib.machinery.SourceFileLoader("idle_power", os.path.join(SCRIPTS, "idle_power"))
+    spec = importlib.util.spec_from_loader("idle_power", loader)
+    module = importlib.util.module_from_spec(spec)
+    loader.exec_module(module)
+    return module
+
+
+def test_workload_without_idle_phase_fails(tmp_path):
+    result = run("idle_power", "--netlist", str(tmp_path / "unused.v"), "--figures", case("workload_no_idle.log"),
+                 "--cells", CELLS, "--platform", PLATFORM, "--work", str(tmp_path))
+    assert result.returncode == 2
+    assert "no FIGURE idle_start_ns and idle_end_ns" in result.stderr
+
+
+def test_power_report_without_macro_row_fails():
+    idle_power = load_idle_power()
+    with open(case("power_report_no_macro.log")) as source:
+        report = source.read()
+    with pytest.raises(idle_power.InputError, match="no Macro row"):
+        idle_power.read_power(report, "power_report_no_macro.log")
+
+
+# Clock report
+def test_design_without_clock_tree_fails():
+    result = run("clock_report.tcl", env={"MRE_DEF": case("clock_no_tree.def"), "MRE_SDC": case("clock_no_tree.sdc"),
+                                          "PLATFORM_DIR": PLATFORM, "MRE_CORNER": "SS"})
+    assert result.returncode == 1
+    assert "clock_report: FAIL, clock clk has no clock tree: 2 register clock pins" in result.stdout
+
+
+def test_missing_def_fails_clock_report(tmp_path):
+    result = run("clock_report.tcl", env={"MRE_DEF": str(tmp_path / "missing.def"), "MRE_SDC": case("clock_no_tree.sdc"),
+                                          "PLATFORM_DIR": PLATFORM, "MRE_CORNER": "SS"})
+    assert result.returncode == 1
+    assert "cannot read" in result.stdout
