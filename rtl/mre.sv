@@ -293,8 +293,10 @@ module mre #(
     .busy       (storm_busy)
   );
 
+  // The LAG tables change only through the table bus, so they share the
+  // tables' gated clock and stop with it.
   mre_lag u_lag (
-    .clk        (clk),
+    .clk        (tables_clk),
     .rst        (rst),
     .lag_map    (lag_map),
     .designated (designated),

@@ -49,17 +49,27 @@ module mre_quadrant
   //
   // Both stages run on the free clock. The root gate opens a cycle after busy
   // rises, so busy is raised from the first stage, in time for the counters to
-  // take the second.
+  // take the second. A stage loads only while it or its input holds a credit,
+  // which lets synthesis gate its clock while the link is idle.
   logic [QUAD_PORTS-1:0] credit_early;
   logic [QUAD_PORTS-1:0] credit_late;
+  logic                  early_load;
+  logic                  late_load;
+
+  assign early_load = (|credit_in) | (|credit_early);
+  assign late_load = (|credit_early) | (|credit_late);
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
       credit_early <= '0;
       credit_late <= '0;
     end else begin
-      credit_early <= credit_in;
-      credit_late <= credit_early;
+      if (early_load) begin
+        credit_early <= credit_in;
+      end
+      if (late_load) begin
+        credit_late <= credit_early;
+      end
     end
   end
 
