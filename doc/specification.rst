@@ -5,6 +5,24 @@ Umangite-MRE is the flood and multicast replication engine of one of the chip's 
 
 What is seen at the ports and in the tables is given in the interface page (Umangite-MRE interface). This page describes how the engine is built: units, pipeline, memories, clocks, resets, floorplan and budgets.
 
+Targets
+-------
+
+============================================ ==========================================================
+Target                                       Limit
+============================================ ==========================================================
+Setup slack                                  zero or better at SS (0.63 V, 100 C) with 5% OCV
+Hold slack                                   zero or better at SS and FF
+Clock uncertainty                            35 ps setup, 8 ps hold, on both clocks
+SLVT cells                                   at most 35% of standard cells
+Idle power                                   standard-cell power when idle at most 15% of full load
+Static IR drop                               at most 3% of the supply on each rail
+Request, copy and node rates                 1.0 request, 2.0 copies and 1.0 node per cycle
+Request to first copy                        at most 10 cycles without contention
+============================================ ==========================================================
+
+Idle is the workload's phase with nothing pending, in which only the input and credit registers, the synchronizers and the root gates' enable flops clock. Full load is its phase of back-to-back floods, random floods and list walks. Both are measured on the same netlist with the same libraries, macros left out.
+
 Names
 -----
 
