@@ -18,6 +18,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   MRE_BUILD=$(MRE_BUILD) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(LAYOUT_THREADS)
+# Clock tree options of laypnr's own, which flow/config.mk appends to
+# CTS_ARGS. Its tree builder spends skew on timing unless -max_skew bounds
+# it: 40 ps is 3.6% of the period. The slew aim of 60 ps at SS keeps clock
+# pins well under sign-off's 60 ps at typical, and the tree has buffers only,
+# so that the macro clock pins can be hung below a tree buffer.
+LAYOUT_CTS_OPTIONS = -no_inverters -max_skew 40 -max_slew 60
+ORFS += MRE_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 # A session of our own on a saved stage
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
 # laypnr draws no pictures and OpenROAD can't read laypnr's databases, so
