@@ -1,4 +1,4 @@
-# mre: synthesis, floorplan, placement and their checks
+# mre: synthesis, layout from floorplan to GDS, hand-off views and checks
 
 DESIGN_JSON ?= design.json
 MRE_BUILD := $(CURDIR)/build/mre
@@ -7,6 +7,8 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 
 include tools/tools.mk
 include mk/ci.mk
+include mk/checks.mk
+include mk/eco.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
 LOGS = $(MRE_BUILD)/orfs/logs/asap7/mre/base
@@ -15,16 +17,24 @@ STAMPS = $(MRE_BUILD)/stamps
 NETLIST = $(MRE_BUILD)/synth/mre.v
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
 PLACE_DB = $(RESULTS)/3_place.odb
+CTS_DB = $(RESULTS)/4_cts.odb
+GRT_DB = $(RESULTS)/5_1_grt.odb
+ROUTE_DB = $(RESULTS)/5_route.odb
+FINAL = $(MRE_BUILD)/final
+VIEWS = $(MRE_BUILD)/views
+CORNER_NAMES = slow fast
+MODE_NAMES = func shift
 STAGE_LOGS = 2_1_floorplan.log 2_2_floorplan_macro.log 2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log \
   3_1_place_gp_skip_io.log 3_2_place_iop.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log checks.log
 
-.PHONY: synth floorplan place ci-flow early eqcheck check-floorplan test-check-floorplan picture FORCE
+.PHONY: synth floorplan place cts grt route final views ci-flow early eqcheck check-floorplan test-check-floorplan picture FORCE
 FORCE:
 
 # Stage stamps
-# A stamp holds the checksums of a stage's inputs (files in $(1), command in
-# $(2)) and is rewritten only when they change, so a stage runs again when
-# the content of its inputs changes, never for their dates alone.
+# A stamp holds the checksums of a stage's inputs (files in $(1), with the
+# database and constraints of the stage before, command in $(2)) and is
+# rewritten only when they change, so a stage runs again when the content of
+# its inputs changes, never for their dates alone.
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
@@ -61,12 +71,99 @@ floorplan: $(FLOORPLAN_DB)
 # placement, repair and detailed placement
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl flow/post_place.tcl
 $(STAMPS)/place.sha: FORCE | $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(PLACE_INPUTS),$(ORFS))
+	$(call stamp,$(FLOORPLAN_DB) $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS),$(ORFS))
 
 $(PLACE_DB): $(STAMPS)/place.sha
 	$(ORFS) do-place
 
 place: $(PLACE_DB)
+
+# Clock tree: macro clock pins on the register tree, then setup and hold
+# repair against the constraints read again
+CTS_INPUTS = flow/config.mk flow/flow.sdc constraints/mre_func.sdc flow/pre_cts.tcl flow/post_cts.tcl
+$(STAMPS)/cts.sha: FORCE | $(PLACE_DB)
+	$(call stamp,$(PLACE_DB) $(RESULTS)/3_place.sdc $(CTS_INPUTS),$(ORFS))
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	$(ORFS) do-cts > /dev/null 2>&1 || { tail -30 $(LOGS)/4_1_cts.log; exit 1; }
+	grep -h '^worst slack\|^tns' $(LOGS)/4_1_cts.log | tail -3
+
+cts: $(CTS_DB)
+
+# Global route, with timing repair on its parasitics
+GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl
+$(STAMPS)/grt.sha: FORCE | $(CTS_DB)
+	$(call stamp,$(CTS_DB) $(RESULTS)/4_cts.sdc $(GRT_INPUTS),$(ORFS))
+
+$(GRT_DB): $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt > /dev/null 2>&1 || { tail -30 $(LOGS)/5_1_grt.log; exit 1; }
+	grep -h '^Total \|GRT-9011' $(LOGS)/5_1_grt.log | head -2
+
+grt: $(GRT_DB)
+
+# Detailed route and fill cells, each stage saved
+ROUTE_INPUTS = flow/config.mk
+$(STAMPS)/route.sha: FORCE | $(GRT_DB)
+	$(call stamp,$(GRT_DB) $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS),$(ORFS))
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null 2>&1 || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
+	grep -h 'Number of violations\|Total wire length =' $(LOGS)/5_2_route.log | tail -2
+
+route: $(ROUTE_DB)
+
+# Final database, netlist, DEF, GDS, SPEF for each corner, timing in each
+# mode and corner, clock pin slew at the typical corner, and pictures
+FINAL_INPUTS = flow/config.mk flow/pre_final.tcl flow/spef.tcl flow/timing.tcl constraints/mre_func.sdc \
+  constraints/mre_shift.sdc flow/picture.tcl flow/picture_views.tcl
+$(STAMPS)/final.sha: FORCE | $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB) $(RESULTS)/5_route.sdc $(FINAL_INPUTS),$(ORFS))
+
+$(FINAL)/mre.def: $(STAMPS)/final.sha
+	$(ORFS) do-finish > /dev/null 2>&1 || { tail -30 $(LOGS)/6_report.log; exit 1; }
+	$(ORFS) do-gds > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.odb $(FINAL)/mre.odb
+	cp $(RESULTS)/6_final.v $(FINAL)/mre.v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/mre.sdc
+	cp $(RESULTS)/6_final.gds $(FINAL)/mre.gds
+	for corner in $(CORNER_NAMES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$corner CORNERS=$$corner \
+	    MRE_SPEF=$(FINAL)/mre_$$corner.spef > /dev/null 2>&1 || { tail -30 $(LOGS)/spef_$$corner.log; exit 1; }; \
+	  for mode in $(MODE_NAMES); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner CORNERS=$$corner \
+	      MRE_SPEF=$(FINAL)/mre_$$corner.spef MRE_MODE_SDC=$(CURDIR)/constraints/mre_$$mode.sdc \
+	      MRE_TIMING_REPORT=$(FINAL)/timing_$${mode}_$$corner.rpt > /dev/null 2>&1 \
+	      || { tail -30 $(LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h '^Timing\|^worst slack\|^tns' $(LOGS)/timing_$${mode}_$$corner.log | paste -sd ' '; \
+	  done; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_func_typ CORNERS=typ \
+	  MRE_SPEF=$(FINAL)/mre_slow.spef MRE_MODE_SDC=$(CURDIR)/constraints/mre_func.sdc \
+	  MRE_TIMING_REPORT=$(FINAL)/timing_func_typ.rpt > /dev/null 2>&1 || { tail -30 $(LOGS)/timing_func_typ.log; exit 1; }
+	grep -h '^worst clock pin slew' $(LOGS)/timing_func_typ.log
+	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(RESULTS)/6_final.def MRE_PICTURE_STEM=$(FINAL)/mre MRE_PICTURE_ROUTED=1 \
+	  $(PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
+	cp $(RESULTS)/6_final.def $@
+
+final: $(FINAL)/mre.def
+
+# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist,
+# SPEF and SDC. Each corner's model is written in a session of its own.
+VIEWS_INPUTS = flow/views.tcl
+$(VIEWS)/mre.lef: $(FINAL)/mre.def $(VIEWS_INPUTS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/mre.gds $(FINAL)/mre.v $(FINAL)/mre.sdc $(foreach corner,$(CORNER_NAMES),$(FINAL)/mre_$(corner).spef) $(VIEWS)/
+	grep -v '^set_driving_cell' $(FINAL)/mre.sdc > $(VIEWS)/mre_model.sdc
+	first=1; for corner in $(CORNER_NAMES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    MRE_VIEWS=$(VIEWS) MRE_VIEWS_LEF=$$first > /dev/null 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  first=0; \
+	done
+	ls $(VIEWS)
+
+views: $(VIEWS)/mre.lef
 
 # Picture of the placement
 # Pictures of the placement and its congestion, with a trial global route

@@ -18,6 +18,8 @@ MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_2048x39 fakeregfile_64x64 
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves the clock slew check of the final layout only.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -75,3 +77,33 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MRE_ROOT)/flow/scan_stitch.tcl
 export MRE_SCAN_CHAINS = $(MRE_BUILD)/scan/chains.json
 export POST_DETAIL_PLACE_TCL = $(MRE_ROOT)/flow/post_place.tcl
+
+# Clock tree
+# The root gates sit at the die centre and feed up to 480 sinks each, up to
+# 110 um away: BUFx12 at the root, x4 to x8 at the leaves. MRE_CTS_OPTIONS
+# holds the tool's own skew and slew bounds (tools/tools.mk).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_R $(MRE_CTS_OPTIONS)
+export PRE_CTS_TCL = $(MRE_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(MRE_ROOT)/flow/post_cts.tcl
+export MRE_MACRO_CLOCK_PINS = ^[rw]?clk$$
+# A macro clock pin is 25 fF.
+export MRE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+export MRE_FLOW_SDC = $(MRE_ROOT)/flow/flow.sdc
+# Timing is repaired in the hook, once the constraints see the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps past each check, both corners at once, so that
+# routing and extraction leave it met.
+export HOLD_SLACK_MARGIN = 10
+# Setup lost about 45 ps from global route to the extracted layout.
+export SETUP_SLACK_MARGIN = 30
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(MRE_ROOT)/flow/pre_global_route.tcl
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(MRE_ROOT)/flow/pre_final.tcl
+# Sign-off's limit on clock pin slew at the typical corner, in ps
+export MRE_CLOCK_SLEW_LIMIT = 60

@@ -34,12 +34,40 @@ proc macros_of { master { pattern * } } {
   return [lmap pair [lsort -index 0 $found] { lindex $pair 1 }]
 }
 
+# M4 tracks, which the macros' pins must sit on for the router to reach them
+global m4_tracks
+set m4_tracks [dict create]
+foreach track [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY] { dict set m4_tracks $track 1 }
+
+# Rows by which a macro must go up for its pins to lie on M4 tracks, or -1
+proc rows_to_tracks { inst } {
+  set row [expr { round($::row_height * $::dbu) }]
+  for { set step 0 } { $step < 8 } { incr step } {
+    set fits 1
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } { continue }
+      set box [$iterm getBBox]
+      if { ![dict exists $::m4_tracks [expr { ([$box yMin] + [$box yMax]) / 2 + $step * $row }]] } { set fits 0; break }
+    }
+    if { $fits } { return $step }
+  }
+  return -1
+}
+
 # Places a macro with its lower-left corner near (x, y), snapped to the rows
-# and sites, and fixes it.
+# and sites, and fixes it. The rows and the M4 tracks meet every eighth row,
+# so the macro goes up by up to seven rows until its pins are on tracks.
 proc place { inst x y orientation } {
   set x [expr { $::core_left + round(($x - $::core_left) / $::site_width) * $::site_width }]
   set y [expr { $::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set step [rows_to_tracks $inst]
+  if { $step < 0 } { utl::error FLW 914 "no row puts the pins of [$inst getName] on M4 tracks" }
+  if { $step > 0 } {
+    set y [expr { $y + $step * $::row_height }]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   foreach { name value limit } [list left [$box xMin] $::core_left bottom [$box yMin] $::core_bottom] {

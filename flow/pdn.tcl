@@ -41,3 +41,17 @@ add_pdn_stripe -grid {macros} -layer {M6} -width {0.288} -spacing {0.096} -pitch
 add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}
 add_pdn_connect -grid {macros} -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Queue file grid
+# A queue file is narrower than the M7 strap pitch and stands alone, so its
+# M6 straps can miss the core's M7 pair. Its own M7 straps, joined to M8,
+# reach the core grid from above.
+define_pdn_grid -name {queues} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} -orient {R0 R180 MX MY} \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid {queues} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {1.0}
+add_pdn_stripe -grid {queues} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {1.0}
+add_pdn_stripe -grid {queues} -layer {M7} -width {0.544} -spacing {0.64} -pitch {3.6} -offset {1.0}
+add_pdn_connect -grid {queues} -layers {M4 M5}
+add_pdn_connect -grid {queues} -layers {M5 M6}
+add_pdn_connect -grid {queues} -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {queues} -layers {M7 M8}

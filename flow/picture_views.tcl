@@ -25,3 +25,10 @@ if { [info exists ::env(MRE_GLOBAL_ROUTE)] && $::env(MRE_GLOBAL_ROUTE) } {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -resolution $resolution ${stem}_congestion.png
 }
+
+# Signal and clock wiring, where the DEF is routed
+if { [info exists ::env(MRE_PICTURE_ROUTED)] && $::env(MRE_PICTURE_ROUTED) } {
+  foreach kind { Signal Clock } { gui::set_display_controls "Nets/$kind" visible true }
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  save_image -resolution $resolution ${stem}_routing.png
+}

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at SS unless a corner is named, in ps. Placed figures use ideal clocks, later ones the propagated tree, and routed figures the extracted parasitics; sign-off figures are from ``signoff run --only slack,electrical,clocks``. Area is the standard-cell and macro area from the placer's report, with its share of the core.
+
+==== ============================== ================= ============== ============ ============ ============= ========== ==================
+Run  Subject                        Stage reached     WNS            TNS          Hold WNS     Overflow      DRC        Area
+==== ============================== ================= ============== ============ ============ ============= ========== ==================
+01   testbench on the RTL           RTL               n/a            n/a          n/a          n/a           n/a        n/a
+02   first synthesis                placement         -150 (8 ctx)   not kept     not kept     not run       not run    14,723 um2 (synth)
+03   queue file grid                placement         -70.8          -70.8        -4.9         not run       not run    15,938 um2, 53%
+04   macro pins on M4 tracks        detailed route    +47.6 (grt)    0            +10.1        1 track       0          16,459 um2, 55%
+05   scan enable budget             clock tree        +51.2          0            +10.0        not run       not run    not kept
+06   hold on shift crossings        final             +61.3          0            +6.8 (FF)    1 track       0          not kept
+07   quadrant regions (dropped)     global route      +42.2 (tree)   0            +10.0        21,285 tracks not run    not kept
+08   global route adjustment 0.20   detailed route    +53.3 (grt)    0            +10.8        0             0          not kept
+09   macro clock buffers, sign-off  final, sign-off   +51.9          0            +6.9 (FF)    0             0          16,389 um2, 55%
+10   gated LAG tables, sign-off     final, sign-off   +101.7         0            +9.2 (FF)    0             0          16,367 um2, 55%
+==== ============================== ================= ============== ============ ============ ============= ========== ==================
+
+The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.
