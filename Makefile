@@ -201,3 +201,11 @@ check-floorplan: $(PLACE_DB)
 # The check must fail on a macro turned R90 and on a file it can't read.
 test-check-floorplan:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+# The small routed picture at the head of the README, generated from the
+# final DEF by flow/picture.tcl and committed as runs/mre_layout.png
+readme-picture: $(FINAL)/mre.def
+	mkdir -p $(MRE_BUILD)/readme
+	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(FINAL)/mre.def MRE_PICTURE_STEM=$(MRE_BUILD)/readme/mre MRE_PICTURE_ROUTED=1 \
+	  MRE_PICTURE_PIXELS=420 $(PICTURE) flow/picture.tcl > $(MRE_BUILD)/readme/picture.log 2>&1 || { tail -20 $(MRE_BUILD)/readme/picture.log; exit 1; }
+	cp $(MRE_BUILD)/readme/mre_routing.png runs/mre_layout.png

@@ -1,7 +1,8 @@
 # Views of the placed design, drawn by the GUI for flow/picture.tcl
 set stem $::env(MRE_PICTURE_STEM)
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr { $height / 1200.0 }]
+set pixels [expr { [info exists ::env(MRE_PICTURE_PIXELS)] ? $::env(MRE_PICTURE_PIXELS) : 1200 }]
+set resolution [expr { $height / double($pixels) }]
 
 # Placement: cells, macros and pins without wiring
 gui::fit
