@@ -1,7 +1,7 @@
 Umangite-MRE design review
 ==========================
 
-The plan was reviewed twice by engineers who had no part in writing it, who worked concrete cases through it. Every case that failed is listed below with its fix and the test or run that covers it. Testbench runs are named by their ``+test`` option, and model tests are those of the Python reference model.
+The plan was reviewed twice, apart from its writing, by working concrete cases through it. Every case that failed is listed below with its fix and the test or run that covers it. Testbench runs are named by their ``+test`` option, and model tests are those of the Python reference model.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed twice by engineers who had no part in writing it, who work
      - Root gates were closed in reset, so quadrant 0 pointers, ``eg0_valid`` and the table acknowledge toggle kept power-up values.
      - high
      - Gate enable flops are forced to one in reset, and the minimum reset covers one edge per gate level.
-     - Four-state reset simulation and gate-level runs from random and all-ones starts, not run yet
+     - Four-state reset check (``make xcheck``) on the RTL, synthesized and routed netlists; sign-off's gatesim from three random starts and all ones
    * - R5
      - A core reset alone after an odd number of accesses repeated an access. An APB reset alone let the core sample address and data while they were cleared.
      - high
@@ -61,22 +61,22 @@ The plan was reviewed twice by engineers who had no part in writing it, who work
      - The 20.33 um node macro did not fit its 20 um strip. Only M6 crosses a macro east to west.
      - medium
      - A 23 um strip, crossed by the copies on M6.
-     - Floorplan check (overlaps, halos), not run yet
+     - Floorplan check (``scripts/check_floorplan.py``, overlaps, halos, orientations) and sign-off's macros check
    * - R11
      - A 12 um west band left rows too short for taps, so about 480 flops broke the tap rule.
      - medium
      - An 18 um band, and the isolation file moves into the resolver channel.
-     - Floorplan check (taps per row segment) and ``signoff --early``, not run yet
+     - Sign-off's placement check (tap distance) and ``signoff --early`` on the placed design
    * - R12
      - At SS with RVT, correction and LAG pick in one cycle took about 1,100 ps against 1,010 ps.
      - medium
      - The corrected node word is registered and the LAG pick takes the next cycle.
-     - Placed timing at SS, not run yet. ``+test=workload`` (``first_copy_latency``)
+     - Sign-off's slack check at SS on the routed layout, ``+test=workload`` (``first_copy_latency``)
    * - R13
      - The ECO's incremental route could move clock wires, and the frozen clock-tree check would not see the latency change.
      - medium
      - The ECO routes with every clock net held as a special net and splices the wiring back.
-     - Clock-arrival comparison before and after the ECO at each corner, not built yet
+     - Clock-arrival comparison before and after the ECO at each corner (``scripts/eco_clocks.py``)
    * - S1
      - A packet that made no copies got no release, and the buffer manager leaked its handle.
      - high
@@ -95,5 +95,5 @@ The plan was reviewed twice by engineers who had no part in writing it, who work
    * - S4
      - A list that visits one port twice cannot keep request order per group at one node per cycle.
      - medium
-     - Order is defined per list node.
+     - Order is defined per list node, between requests to the same group.
      - ``+test=order``
