@@ -18,7 +18,10 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.64} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {2.0} -pitch {21.6} -offset {4.0}
+# M8 at half the M9 pitch: the queue files in the north-east read 4.6% of
+# static drop with one M8 pair across each, so their M7 straps get twice as
+# many ways up. M9 keeps its pitch, which the feed points follow.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {2.0} -pitch {10.8} -offset {4.0}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {2.0} -pitch {21.6} -offset {4.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
@@ -42,13 +45,14 @@ add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}
 add_pdn_connect -grid {macros} -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Queue file grid
-# A queue file is narrower than the M7 strap pitch and stands alone, so its
-# M6 straps can miss the core's M7 pair. Its own M7 straps, joined to M8,
-# reach the core grid from above.
-define_pdn_grid -name {queues} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} -orient {R0 R180 MX MY} \
+# Register file grid
+# A register file is narrower than the M7 strap pitch, so its M6 straps can
+# miss the core's M7 pair, and two M5 straps across 8.4 um carried too little
+# current (the isolation file read 16% of static drop). Its own M5 straps at a
+# fifth of the pitch and M7 straps joined to M8 reach the core grid from above.
+define_pdn_grid -name {queues} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 R180 MX MY} \
   -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid {queues} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {1.0}
+add_pdn_stripe -grid {queues} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.08} -offset {0.5}
 add_pdn_stripe -grid {queues} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {1.0}
 add_pdn_stripe -grid {queues} -layer {M7} -width {0.544} -spacing {0.64} -pitch {3.6} -offset {1.0}
 add_pdn_connect -grid {queues} -layers {M4 M5}
