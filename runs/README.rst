@@ -16,6 +16,7 @@ Run  Subject                        Stage reached     WNS            TNS        
 08   global route adjustment 0.20   detailed route    +53.3 (grt)    0            +10.8        0             0          not kept
 09   macro clock buffers, sign-off  final, sign-off   +51.9          0            +6.9 (FF)    0             0          16,389 um2, 55%
 10   gated LAG tables, sign-off     final, sign-off   +101.7         0            +9.2 (FF)    0             0          16,367 um2, 55%
+11   revision B ECO, sign-off       final, sign-off   +101.4         0            +9.2 (FF)    0             0          16,221 um2, 55%
 ==== ============================== ================= ============== ============ ============ ============= ========== ==================
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Clock arrivals and clock cells of an ECO against its base, at the slow and fast corners."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checks_common import InputError, read_text, run_check
+
+ARRIVALS_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl")
+CORNERS = {"slow": "SS", "fast": "FF"}
+ARRIVALS = ("late rise", "late fall", "early rise", "early fall")
+
+# Clock wires are held through the ECO, so arrivals can only move by the
+# coupling of new neighbouring wires and by rounding in the extraction. A
+# picosecond is under 0.1% of the period and a tenth of the finest step of
+# the tree's buffers.
+TOLERANCE_PS = 1.0
+
+
+def read_arrivals(path):
+    """Clock pins with their four arrivals, and clock cells with master and place."""
+    pins, cells = {}, {}
+    for number, line in enumerate(read_text(path, "arrivals").splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "pin" and len(fields) == 6:
+            try:
+                pins[fields[1]] = [float(value) for value in fields[2:]]
+            except ValueError:
+                raise InputError(f"arrivals {path}: line {number} has a value that is not a number")
+        elif fields[0] == "cell" and len(fields) == 6:
+            cells[fields[1]] = tuple(fields[2:])
+        else:
+            raise InputError(f"arrivals {path}: line {number} not read: {line[:80]}")
+    if not pins or not cells:
+        raise InputError(f"arrivals {path}: no clock pins or no clock cells")
+    return pins, cells
+
+
+def compare(label, base_path, eco_path, tolerance):
+    base_pins, base_cells = read_arrivals(base_path)
+    eco_pins, eco_cells = read_arrivals(eco_path)
+    faults = []
+
+    for name in sorted(set(base_cells) - set(eco_cells)):
+        faults.append(f"clock cell {name} removed")
+    for name in sorted(set(eco_cells) - set(base_cells)):
+        faults.append(f"clock cell {name} added")
+    for name in sorted(set(base_cells) & set(eco_cells)):
+        (base_master, *base_place), (eco_master, *eco_place) = base_cells[name], eco_cells[name]
+        if base_master != eco_master:
+            faults.append(f"clock cell {name} resized from {base_master} to {eco_master}")
+        if base_place != eco_place:
+            faults.append(f"clock cell {name} moved from {' '.join(base_place)} to {' '.join(eco_place)}")
+    for name in sorted(set(base_pins) ^ set(eco_pins)):
+        faults.append(f"clock pin {name} {'lost' if name in base_pins else 'added'}")
+
+    worst, worst_pin, worst_kind, over = 0.0, "", "", 0
+    for name in sorted(set(base_pins) & set(eco_pins)):
+        changes = [abs(eco - base) for base, eco in zip(base_pins[name], eco_pins[name])]
+        largest = max(changes)
+        if largest > worst:
+            worst, worst_pin, worst_kind = largest, name, ARRIVALS[changes.index(largest)]
+        if largest > tolerance:
+            over += 1
+            if over <= 10:
+                faults.append(f"clock pin {name}: {ARRIVALS[changes.index(largest)]} arrival moved by {largest:.3f} ps")
+    if over > 10:
+        faults.append(f"{over - 10} more clock pins moved by over {tolerance} ps")
+
+    print(f"eco_clocks {label}: {len(eco_pins)} clock pins, {len(eco_cells)} clock cells; largest change "
+          f"{worst:.3f} ps" + (f" ({worst_kind} at {worst_pin})" if worst_pin else ""))
+    for fault in faults:
+        print(f"eco_clocks {label}: {fault}")
+    print(f"eco_clocks {label}: {'PASS' if not faults else 'FAIL'}, {over} pins over {tolerance} ps")
+    return not faults
+
+
+def clock_wiring(path):
+    """The NETS entries of a DEF's clock nets, wiring included, by net name."""
+    text = read_text(path, "DEF")
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise InputError(f"DEF {path}: no NETS section")
+    entries = (chunk for chunk in re.split(r"(?m)^(?=    - )", section.group(1)) if chunk.strip())
+    return {chunk.split()[1]: chunk for chunk in entries if "+ USE CLOCK" in chunk}
+
+
+def dump(def_file, sdc, spef, corner, platform, out_path):
+    for path in (def_file, sdc, spef):
+        if not os.path.exists(path):
+            raise InputError(f"{path}: no such file")
+    env = dict(os.environ, MRE_DEF=def_file, MRE_SDC=sdc, MRE_SPEF=spef, MRE_CORNER=corner,
+               PLATFORM_DIR=platform, MRE_ARRIVALS=out_path)
+    command = ["openroad", "-no_init", "-threads", "2", "-exit", ARRIVALS_SCRIPT]
+    log_path = out_path[:-4] + ".log"
+    with open(log_path, "w") as log:
+        try:
+            return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=env), log_path
+        except OSError as error:
+            raise InputError(f"openroad: {error.strerror}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base-def")
+    parser.add_argument("--base-sdc")
+    parser.add_argument("--base-spef", nargs=2, metavar=("SLOW", "FAST"))
+    parser.add_argument("--eco-def")
+    parser.add_argument("--eco-sdc")
+    parser.add_argument("--eco-spef", nargs=2, metavar=("SLOW", "FAST"))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--work", help="folder for the arrival files and logs")
+    parser.add_argument("--arrivals", nargs=2, metavar=("BASE", "ECO"),
+                        help="compare two arrival files as written by clock_arrivals.tcl, and run nothing")
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="largest change in ps")
+    args = parser.parse_args()
+
+    def check():
+        if args.arrivals:
+            return compare("arrivals", *args.arrivals, args.tolerance)
+        needed = ("base_def", "base_sdc", "base_spef", "eco_def", "eco_sdc", "eco_spef", "work")
+        missing = [name for name in needed if getattr(args, name) is None]
+        if missing:
+            raise InputError("missing " + ", ".join("--" + name.replace("_", "-") for name in missing))
+        os.makedirs(args.work, exist_ok=True)
+        passed = True
+
+        # Wiring is reported, not judged: a route that moves a clock wire
+        # without moving an arrival meets the aim.
+        base_wiring, eco_wiring = clock_wiring(args.base_def), clock_wiring(args.eco_def)
+        same = sum(eco_wiring.get(name) == entry for name, entry in base_wiring.items())
+        print(f"eco_clocks: {len(base_wiring)} clock nets in the base, {same} of them wired exactly as before")
+        for index, (corner, kit_corner) in enumerate(CORNERS.items()):
+            runs = {}
+            for side, def_file, sdc, spefs in (("base", args.base_def, args.base_sdc, args.base_spef),
+                                               ("eco", args.eco_def, args.eco_sdc, args.eco_spef)):
+                out_path = os.path.join(args.work, f"{side}_{corner}.tsv")
+                if os.path.exists(out_path):
+                    os.remove(out_path)
+                runs[side] = (*dump(def_file, sdc, spefs[index], kit_corner, args.platform, out_path), out_path)
+            for side, (process, log_path, out_path) in runs.items():
+                if process.wait() != 0 or not os.path.exists(out_path):
+                    raise InputError(f"clock arrivals of the {side} at the {corner} corner failed, see {log_path}")
+            passed = compare(corner, runs["base"][2], runs["eco"][2], args.tolerance) and passed
+        return passed
+
+    run_check("eco_clocks", check)
+
+
+if __name__ == "__main__":
+    main()
