@@ -9,6 +9,7 @@ include tools/tools.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/signoff.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
 LOGS = $(MRE_BUILD)/orfs/logs/asap7/mre/base
