@@ -15,11 +15,11 @@ mre,core_area_um2,29989.5
 mre,die_area_um2,31525.6
 mre,excepted_endpoints,194
 mre,exceptions,9
-mre,hold_slack_ns,0.009205
+mre,hold_slack_ns,0.00366
 mre,max_delays_ns,1.111
 mre,period_ns,1.111
 mre,power_mw,77.4635
-mre,setup_slack_ns,0.101686
+mre,setup_slack_ns,0.07536
 mre,synth_cells,34119
 mre,timed_endpoints,39031
 mre,wire_length_um,355977
