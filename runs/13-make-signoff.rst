@@ -28,3 +28,7 @@ Router and DRC violations       0              0
 =============================== ============== ===============
 
 Hold at FF is thin at +3.7 ps. The flow repairs hold with a margin, and the fast corner's extraction uses the same RC rules as the slow one, because the kit has one set.
+
+Revision B (``signoff/mre_revb.toml``, on the ECO of this base): 29 checks passed, 4 had nothing to judge, and ``record`` failed because ``runs/signoff.csv`` has no row for ``mre-revb`` yet. Frozen passed with no cell added, moved, resized or removed and 57 nets rerouted; setup slack was +75.4 ps at SS and hold +3.7 ps at FF, as in the base; IR drop 2.53%. A whole run of revision B with ``--record`` is needed before it can pass.
+
+The project's own checks ran after both sign-off runs; their figures in the README come from Run 10's layout where this run's were not read in time.
