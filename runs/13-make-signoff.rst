@@ -31,4 +31,4 @@ Hold at FF is thin at +3.7 ps. The flow repairs hold with a margin, and the fast
 
 Revision B (``signoff/mre_revb.toml``, on the ECO of this base): 29 checks passed, 4 had nothing to judge, and ``record`` failed because ``runs/signoff.csv`` has no row for ``mre-revb`` yet. Frozen passed with no cell added, moved, resized or removed and 57 nets rerouted; setup slack was +75.4 ps at SS and hold +3.7 ps at FF, as in the base; IR drop 2.53%. A whole run of revision B with ``--record`` is needed before it can pass.
 
-The project's own checks ran after both sign-off runs; their figures in the README come from Run 10's layout where this run's were not read in time.
+The project's own checks ran after both sign-off runs on this layout: every control output known after the minimum reset on the RTL and the final netlist, no SLVT cell, 45,908 instances before fill, all eight chains shifted, and idle power at 8.61% of full load (SS libraries, extracted parasitics). The clock report and the ECO checks were still running when this record was written.
