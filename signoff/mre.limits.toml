@@ -125,3 +125,9 @@ min = 1.0
 [[goal]]
 figure = "bench_first_copy_latency"
 max = 10
+
+# Outline, set at RTL freeze: the die that 52% starting utilization gives for
+# the frozen synthesized netlist with scan (150.66 x 209.25 um).
+[[goal]]
+figure = "die_area_um2"
+max = 31526
