@@ -28,7 +28,7 @@ MODE_NAMES = func shift
 STAGE_LOGS = 2_1_floorplan.log 2_2_floorplan_macro.log 2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log \
   3_1_place_gp_skip_io.log 3_2_place_iop.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log checks.log
 
-.PHONY: synth floorplan place cts grt route final views ci-flow early eqcheck check-floorplan test-check-floorplan picture FORCE
+.PHONY: synth floorplan place cts grt route final views ci-flow early equivalence check-floorplan test-check-floorplan picture FORCE
 FORCE:
 
 # Stage stamps
@@ -191,7 +191,7 @@ early: $(PLACE_DB)
 	signoff run signoff/mre.toml --early $(MRE_BUILD)/place/mre.def
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(EQCHECK_DIR)/pass
+equivalence: $(EQUIV_DIR)/pass
 $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/place/mre.def: | $(PLACE_DB)
 
 # Floorplan and scan targets held against the placed design

@@ -13,4 +13,4 @@ ci-model:
 ci: ci-signoff ci-model
 	$(MAKE) ci-flow
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence

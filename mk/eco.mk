@@ -172,7 +172,7 @@ eco-equiv: $(ECO_FINAL)/mre.def
 	diff -rq $(MRE_BUILD)/synth/hints $(ECO_EQUIV_INPUTS)/synth/hints > /dev/null 2>&1 \
 	  || { rm -rf $(ECO_EQUIV_INPUTS)/synth/hints; cp -r $(MRE_BUILD)/synth/hints $(ECO_EQUIV_INPUTS)/synth/hints; }
 	$(MAKE) --no-print-directory -f tools/tools.mk $(ECO_BUILD)/equiv/pass \
-	  MRE_BUILD=$(ECO_EQUIV_INPUTS) EQCHECK_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(RTL_FILES)"
+	  MRE_BUILD=$(ECO_EQUIV_INPUTS) EQUIV_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(RTL_FILES)"
 
 # Every check of revision B must fail on its bad input in tests/cases.
 test-eco-checks:

@@ -44,24 +44,24 @@ SIMULATE = $(POPPY) sim
 # it runs in the resolved folder with its inputs one level below.
 EQCHECK = eqcheck
 EQCHECK_BUDGET_S = 3600
-EQCHECK_DIR = $(MRE_BUILD)/eqcheck
+EQUIV_DIR = $(MRE_BUILD)/equiv
 MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
 EQCHECK_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
 
 # The placed netlist against the RTL, with scan held off and the scan
 # outputs taken off both sides. The macros and the kit's clock gate are
 # library cells to the reference, so both sides compare them at their pins.
-$(EQCHECK_DIR)/pass: $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/synth/mre.v tools/eqcheck/job.yaml tools/eqcheck/remove_port.py $(RTL_FILES)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+$(EQUIV_DIR)/pass: $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/synth/mre.v tools/eqcheck/job.yaml tools/eqcheck/remove_port.py $(RTL_FILES)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top mre $(foreach lib,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
-	  || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/eqcheck/remove_port.py scan_out $(MRE_BUILD)/place/mre.v $(EQCHECK_DIR)/in/net.v
-	cp -r $(MRE_BUILD)/synth/hints $(EQCHECK_DIR)/in/hints
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/remove_port.py scan_out $(MRE_BUILD)/place/mre.v $(EQUIV_DIR)/in/net.v
+	cp -r $(MRE_BUILD)/synth/hints $(EQUIV_DIR)/in/hints
 	sed -e 's|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),"$(lib)",)|; s|, *\]|]|' \
-	  -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.log || tail -20 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved equivalent"; exit 1; fi
 	touch $@
