@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die and core outline of mre from the synthesized netlist."""
+"""Die and core outline of mre: the outline frozen at RTL freeze, and the one the netlist would give."""
 
 import argparse
 import glob
@@ -14,6 +14,11 @@ ASPECT = 1.4
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MARGIN = 2.16
+
+# Core frozen at RTL freeze: 52% of the synthesized netlist with scan flops
+# and macros at commit bdbfe14. Later netlists keep it, so that constraint and
+# repair changes can't move the floorplan.
+FROZEN_CORE = (146.34, 204.93)
 
 # Plain flops and the scan twins that replace them after the floorplan
 SCAN_TWINS = {
@@ -95,8 +100,9 @@ def main():
 
     # Cells counted with scan flops in place of plain ones, and macros, at 52%
     core_area = (scan_area + macro_area) / UTILIZATION
-    width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH * 10)
-    height = snap(width * ASPECT, ROW_HEIGHT)
+    derived_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH * 10)
+    derived_height = snap(derived_width * ASPECT, ROW_HEIGHT)
+    width, height = FROZEN_CORE
     die = (0.0, 0.0, width + 2 * MARGIN, height + 2 * MARGIN)
     core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
 
@@ -108,6 +114,7 @@ def main():
         "macro_count": macros,
         "macro_area_um2": round(macro_area, 3),
         "utilization_target": UTILIZATION,
+        "derived_core_um": [round(derived_width, 3), round(derived_height, 3)],
         "core_width_um": round(width, 3),
         "core_height_um": round(height, 3),
         "core_area_um2": round(width * height, 3),
@@ -124,7 +131,8 @@ def main():
         out.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
     print(f"cells {cell_area:.1f} um2, with {flops} scan flops {scan_area:.1f} um2, "
           f"{macros} macros {macro_area:.1f} um2, core {width:.3f} x {height:.3f} um "
-          f"({figures['utilization_pct']}%)")
+          f"({figures['utilization_pct']}%), frozen; this netlist at 52% would give "
+          f"{derived_width:.3f} x {derived_height:.3f} um")
 
 
 if __name__ == "__main__":
