@@ -64,7 +64,9 @@ The count covers every standard-cell instance of the DEF, taps included, and lea
 Scan shift
 ----------
 
-The testbench ``tests/scan_shift_tb.sv`` drives both clocks from one 100 MHz source, as in shift mode, resets the design, releases the resets and holds ``scan_en`` high. Each chain shifts its own 16-bit LFSR sequence in through its ``scan_in`` bit. After as many edges as the chain has flops, the bit on its ``scan_out`` must equal the bit sent that many edges earlier, inverted when the chain inverts, for 128 edges in a row. A chain that is one flop short or long, broken, or crossed with another fails.
+The testbench ``tests/scan_shift_tb.sv`` drives both clocks from one 100 MHz source, as in shift mode, resets the design, releases the resets and raises ``scan_en``. Each chain shifts its own 16-bit LFSR sequence in through its ``scan_in`` bit. After as many edges as the chain has flops, the bit on its ``scan_out`` must equal the bit sent that many edges earlier, inverted when the chain inverts, for 128 edges in a row. A chain that is one flop short or long, broken, or crossed with another fails.
+
+After the flush, ``scan_en`` falls for one capture edge of both clocks and rises again for four shift edges, which are not compared. The layout gives the paths from ``scan_en`` two core cycles, so at every rising edge of ``clk`` and ``apb_clk`` the bench checks that ``scan_en`` has not changed within the last 2,222 ps; a change in the same time step as an edge fails too. The run must see exactly three changes of ``scan_en``. ``--scan-en-margin-ps N`` moves each change to N ps ahead of the next rising edge, which is the bad input of this assertion.
 
 The script takes from the chain description only what it states: each chain's ports, its flop count and the polarity of each cell. The flop count must match the flops the chain lists. A missing netlist or chain description fails with "no stitched netlist".
 
@@ -96,6 +98,8 @@ Bad input                           Script                Expected failure
 ``components_cut.def``              ``instance_count.py`` A DEF cut short inside ``COMPONENTS``
 ``scan_short_chain.v`` and          ``scan_shift``        Chain 5 skips its first flop, one short of its description
 ``scan_short_chain.json``
+``--scan-en-margin-ps 500`` on the   ``scan_shift``        ``scan_en`` changes 500 ps before a clock edge, inside the two
+mended short chain                                        core cycles that the layout gives it
 ``workload_no_idle.log``            ``idle_power``        A workload log without the idle phase's bounds
 ``power_report_no_macro.log``       ``idle_power``        A power report without its macro row
 ``clock_no_tree.def`` and           ``clock_report.tcl``  Two registers straight on the clock port, with no tree

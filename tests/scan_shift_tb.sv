@@ -7,6 +7,7 @@ module scan_shift_tb;
   localparam int COMPARED = 128;
 
   logic       clk = 1'b0;
+  logic       apb_clk = 1'b0;
   logic       clk_pre = 1'b0;
   logic       rst_n = 1'b0;
   logic       scan_en = 1'b0;
@@ -17,7 +18,7 @@ module scan_shift_tb;
   mre dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .apb_clk     (clk),
+    .apb_clk     (apb_clk),
     .apb_rst_n   (rst_n),
     .req_valid   (1'b0),
     .req_data    (96'h0),
@@ -52,17 +53,74 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
-  // Clock, with a strobe 1 ps ahead of each rising edge for sampling
+  // Clocks, with a strobe 1 ps ahead of each rising edge for sampling
+  localparam realtime PERIOD = 10ns;
+
   initial begin : shift_clock
     #2;
     forever begin
       clk_pre = 1'b1;
-      #0.001 clk = 1'b1;
+      #0.001 {clk, apb_clk} = 2'b11;
       #4.999 clk_pre = 1'b0;
-      #0.001 clk = 1'b0;
+      #0.001 {clk, apb_clk} = 2'b00;
       #4.999;
     end
   end
+
+  // scan_en protocol
+  // The layout times scan_en into both clock domains as a two-cycle path of
+  // the 1111 ps core clock, so no rising edge of clk or apb_clk may come
+  // within 2222 ps after scan_en changes. A change in the same time step as
+  // an edge is a race, and fails as well.
+  localparam realtime SCAN_EN_SETTLE = 2222ps;
+  localparam int SCAN_EN_CHANGES = 3;
+
+  realtime scan_en_changed;
+  realtime last_edge = -1.0;
+  string last_edge_clock;
+  int scan_en_changes = 0;
+  int protocol_errors = 0;
+
+  function automatic void protocol_error(realtime margin, string clock);
+    protocol_errors++;
+    $display("SCAN FAIL: scan_en changed %0.0f ps before a rising edge of %s at %0.3f ns",
+             margin / 1ps, clock, $realtime);
+  endfunction
+
+  function automatic void check_edge(string clock);
+    if (scan_en_changes > 0 && $realtime - scan_en_changed < SCAN_EN_SETTLE)
+      protocol_error($realtime - scan_en_changed, clock);
+    last_edge = $realtime;
+    last_edge_clock = clock;
+  endfunction
+
+  always @(posedge clk) check_edge("clk");
+  always @(posedge apb_clk) check_edge("apb_clk");
+
+  always @(scan_en) begin
+    if ($realtime > 0) begin
+      scan_en_changes++;
+      scan_en_changed = $realtime;
+      if (last_edge == $realtime) protocol_error(0, last_edge_clock);
+    end
+  end
+
+  // The tester changes scan_en margin_ps ahead of the next rising edge, by
+  // default at the falling edge. +scan_en_margin_ps=N moves the change.
+  int margin_ps = 5000;
+
+  initial begin : margin_plusarg
+    if ($value$plusargs("scan_en_margin_ps=%d", margin_ps) && (margin_ps < 0 || margin_ps >= PERIOD / 1ps)) begin
+      $display("SCAN FAIL: +scan_en_margin_ps=%0d outside 0 to %0.0f", margin_ps, PERIOD / 1ps - 1);
+      $finish;
+    end
+  end
+
+  task automatic change_scan_en(logic value);
+    @(posedge clk);
+    #(PERIOD - margin_ps * 1ps);
+    scan_en = value;
+  endtask
 
   // Chains, each given as +chainK=IN,OUT,FLOPS,INVERT: its scan_in and
   // scan_out bits, its flop count, and 1 when it inverts
@@ -114,7 +172,7 @@ module scan_shift_tb;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
-    scan_en = 1'b1;
+    change_scan_en(1'b1);
     edges = 0;
     repeat (longest + COMPARED) begin
       for (int k = 0; k < CHAINS; k++) begin
@@ -141,6 +199,13 @@ module scan_shift_tb;
       edges++;
     end
 
+    // Capture and shift again
+    // One capture edge on both clocks between two changes of scan_en. The
+    // chains are not compared after it.
+    change_scan_en(1'b0);
+    change_scan_en(1'b1);
+    repeat (4) @(posedge clk);
+
     // Verdict
     begin
       int failed = 0;
@@ -150,8 +215,14 @@ module scan_shift_tb;
                  k, errors[k] == 0 && compared[k] == COMPARED ? "PASS" : "FAIL", flops[k], compared[k], errors[k]);
         if (errors[k] != 0 || compared[k] != COMPARED) failed++;
       end
-      if (failed) $display("SCAN FAIL: %0d chains failed", failed);
-      else $display("SCAN PASS");
+      if (scan_en_changes != SCAN_EN_CHANGES)
+        $display("SCAN FAIL: scan_en changed %0d times, %0d expected", scan_en_changes, SCAN_EN_CHANGES);
+      if (protocol_errors)
+        $display("SCAN FAIL: %0d clock edges within 2222 ps of a scan_en change", protocol_errors);
+      if (failed)
+        $display("SCAN FAIL: %0d chains failed", failed);
+      if (!failed && !protocol_errors && scan_en_changes == SCAN_EN_CHANGES)
+        $display("SCAN PASS");
     end
     $finish;
   end

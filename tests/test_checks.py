@@ -85,7 +85,7 @@ def test_missing_netlist_fails_xcheck(tmp_path):
 
 
 # Scan shift
-def test_short_chain_fails(tmp_path):
+def test_scan_short_chain_fails(tmp_path):
     result = run("scan_shift", "--netlist", case("scan_short_chain.v"), "--chains", case("scan_short_chain.json"),
                  "--cells", CELLS, "--work", str(tmp_path))
     assert result.returncode == 1, result.stdout + result.stderr
@@ -93,19 +93,42 @@ def test_short_chain_fails(tmp_path):
     assert "SCAN chain 2: PASS" in result.stdout
 
 
-def test_mended_chain_passes(tmp_path):
+def mend_chain(tmp_path):
     mended = tmp_path / "mended.v"
     with open(case("scan_short_chain.v")) as source:
         lines = source.read().splitlines(keepends=True)
     mended.write_text("".join(line.replace(".SI(scan_in[5])", ".SI(first_qn[5])") if " chain5_1 " in line else line
                               for line in lines))
-    result = run("scan_shift", "--netlist", str(mended), "--chains", case("scan_short_chain.json"),
+    return str(mended)
+
+
+def test_scan_mended_chain_passes(tmp_path):
+    result = run("scan_shift", "--netlist", mend_chain(tmp_path), "--chains", case("scan_short_chain.json"),
                  "--cells", CELLS, "--work", str(tmp_path))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "scan_shift mended.v: PASS" in result.stdout
 
 
-def test_no_stitched_netlist_fails(tmp_path):
+# The layout gives scan_en two core cycles (2222 ps) to settle.
+@pytest.mark.parametrize("margin", [500, 2100])
+def test_late_scan_en_fails(tmp_path, margin):
+    result = run("scan_shift", "--netlist", mend_chain(tmp_path), "--chains", case("scan_short_chain.json"),
+                 "--cells", CELLS, "--work", str(tmp_path), "--scan-en-margin-ps", str(margin))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"SCAN FAIL: scan_en changed {margin} ps before a rising edge of clk" in result.stdout
+    assert f"SCAN FAIL: scan_en changed {margin} ps before a rising edge of apb_clk" in result.stdout
+    assert "SCAN chain 5: PASS" in result.stdout
+    assert "scan_shift mended.v: FAIL" in result.stdout
+
+
+def test_settled_scan_en_passes(tmp_path):
+    result = run("scan_shift", "--netlist", mend_chain(tmp_path), "--chains", case("scan_short_chain.json"),
+                 "--cells", CELLS, "--work", str(tmp_path), "--scan-en-margin-ps", "2300")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan_shift mended.v: PASS" in result.stdout
+
+
+def test_scan_no_stitched_netlist_fails(tmp_path):
     result = run("scan_shift", "--netlist", str(tmp_path / "mre.v"), "--chains", str(tmp_path / "chains.json"),
                  "--cells", CELLS, "--work", str(tmp_path))
     assert result.returncode == 2
