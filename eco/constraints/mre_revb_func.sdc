@@ -15,6 +15,16 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Electrical limits, derived at SS
+# Data slews stay in the lower half of the libraries' characterized range of
+# 5 to 320 ps. The clock limit is the 60 ps clock-pin target at typical times
+# the smallest slow-to-typical slew ratio of the tree's buffers (1.47).
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 85 [all_clocks]
+# 32 sinks of about 0.6 fF, each with some 0.8 fF of wire, load an x1 output
+# to the top of its characterized range (46 fF).
+set_max_fanout 32 [current_design]
+
 # On-chip variation, with the macros' typical-only views derated further
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
