@@ -1,8 +1,7 @@
 # Sign-off of revision B of mre, the top-level I/O ECO on the base revision's
-# routed database. The limits are the base's; the macro models, inserted
-# scan, power and structure and crossing entries below are those of
-# signoff/mre.toml and must be kept in step with it.
-include = "signoff/mre.limits.toml"
+# routed database. Limits, macro models, scan, power, structure and crossings
+# come from the file that the base revision includes too.
+include = "signoff/mre.common.toml"
 name = "mre-revb"
 design = "design.json"
 
@@ -34,171 +33,14 @@ sdc = ["constraints/mre_shift.sdc"]
 start = "$base/final/mre.def"
 keep = ["ports", "clock_tree", "logic", "outline", "placement"]
 
-# Revision B's own targets: at most 3% of the base's 45,701 instances
-# (fill left out) added, moved or resized, and none removed
+# Revision B's own targets: at most 3% of the base's placed cells added,
+# moved or resized, and none removed. The base's count is this run's
+# placed_cells with the added cells taken off and the removed ones put back.
 [[goal]]
-figure = "eco_changed_cells"
-value = "cells_added + cells_moved + cells_resized"
-max = 1371
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 3
 
 [[goal]]
 figure = "cells_removed"
 max = 0
-
-# Our own models: the kit's register-file models have other ports, and its SRAM
-# models OR a write into the old word.
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
-
-# Power and IR drop
-# Power is taken over the workload's full-load phase, in which floods, random
-# floods and list walks arrive back to back. The whole run
-# would average in the table loading, the drain and the idle phase, and would
-# understate the current that the grid must carry.
-[power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-# Feed points
-# The chip's bump map is not fixed yet. We take a flip-chip array of 16 um
-# pads at a 43.2 um pitch in both directions, centred on every second pair of
-# M9 straps from the west edge and 10.8 um from the south edge, with VDD and
-# VSS alternating in a checkerboard. Each pad lands on its own rail's strap,
-# which it meets at three points across its width. The points follow the M9
-# strap pitch of 21.6 um, so they must move with the grid.
-sources.VDD = [
-  ["M9", 9.76, 4.8], ["M9", 9.76, 10.8], ["M9", 9.76, 16.8],
-  ["M9", 9.76, 91.2], ["M9", 9.76, 97.2], ["M9", 9.76, 103.2],
-  ["M9", 9.76, 177.6], ["M9", 9.76, 183.6], ["M9", 9.76, 189.6],
-  ["M9", 52.96, 48.0], ["M9", 52.96, 54.0], ["M9", 52.96, 60.0],
-  ["M9", 52.96, 134.4], ["M9", 52.96, 140.4], ["M9", 52.96, 146.4],
-  ["M9", 96.16, 4.8], ["M9", 96.16, 10.8], ["M9", 96.16, 16.8],
-  ["M9", 96.16, 91.2], ["M9", 96.16, 97.2], ["M9", 96.16, 103.2],
-  ["M9", 96.16, 177.6], ["M9", 96.16, 183.6], ["M9", 96.16, 189.6],
-  ["M9", 139.36, 48.0], ["M9", 139.36, 54.0], ["M9", 139.36, 60.0],
-  ["M9", 139.36, 134.4], ["M9", 139.36, 140.4], ["M9", 139.36, 146.4],
-]
-sources.VSS = [
-  ["M9", 6.16, 48.0], ["M9", 6.16, 54.0], ["M9", 6.16, 60.0],
-  ["M9", 6.16, 134.4], ["M9", 6.16, 140.4], ["M9", 6.16, 146.4],
-  ["M9", 49.36, 4.8], ["M9", 49.36, 10.8], ["M9", 49.36, 16.8],
-  ["M9", 49.36, 91.2], ["M9", 49.36, 97.2], ["M9", 49.36, 103.2],
-  ["M9", 49.36, 177.6], ["M9", 49.36, 183.6], ["M9", 49.36, 189.6],
-  ["M9", 92.56, 48.0], ["M9", 92.56, 54.0], ["M9", 92.56, 60.0],
-  ["M9", 92.56, 134.4], ["M9", 92.56, 140.4], ["M9", 92.56, 146.4],
-  ["M9", 135.76, 4.8], ["M9", 135.76, 10.8], ["M9", 135.76, 16.8],
-  ["M9", 135.76, 91.2], ["M9", 135.76, 97.2], ["M9", 135.76, 103.2],
-  ["M9", 135.76, 177.6], ["M9", 135.76, 183.6], ["M9", 135.76, 189.6],
-]
-
-# Structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch of the scan chain that passes from the clk flops to the apb_clk flops"
-
-[[allow]]
-what = "unread_input"
-names = ["req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]"]
-reason = "request bits 95:76 are reserved and not read, as the interface states"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are 32-bit words, so the byte offset of the address is ignored"
-
-# The slave captures an access in its setup phase, and apb_pready is a flop
-# that can first rise in the access phase, so PENABLE adds nothing it needs.
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the APB slave starts an access on PSEL in the setup phase and never needs PENABLE"
-
-# Crossings
-# The APB slave and the table engine talk over a toggle handshake. Each
-# toggle, and each side's reset as the other side sees it, passes an mre_sync
-# two-flop synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req_toggle", "u_tables.ack_toggle", "u_core_reset.hold2_n", "u_apb_reset.hold2_n"]
-reason = "request and answer toggles, and the core and APB synchronous resets, each through an mre_sync on the receiving clock"
-
-# The held access stays stable from the toggle's flip until the answer, and the
-# table engine copies it only on the edge at which it starts the access, which
-# needs the synchronized request toggle.
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata"]
-to = ["u_tables.command_write", "u_tables.command_addr", "u_tables.command_wdata"]
-reason = "held APB access, copied by the core when the synchronized req_toggle starts it"
-
-# The core's answer is held from ack_toggle's flip until the next access, and
-# the slave takes it only when the synchronized ack_toggle matches req_toggle.
-[[crossing]]
-scheme = "qualified"
-from = ["u_tables.ack_rdata", "u_tables.ack_error"]
-to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
-reason = "held core answer, taken by the APB slave when the synchronized ack_toggle answers the access"
-
-# The scan chain that holds the APB flops ends on them, and the functional SDC
-# times every scan_out against clk. The path is bounded by the apb_clk to clk
-# set_max_delay, and nothing reads scan_out outside shift.
-[[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan output of the chain that ends on APB flops, with no function outside shift"
-
-# Resets
-# The port gates are cleared by the raw resets, so that req_ready, the egress
-# valids, rel_valid and apb_pready fall before the next edge, as the interface
-# requires. Their data is hold1_n, which is still low when the reset is
-# released (each reset lasts 4 edges of its clock or more), so the release
-# can't leave them metastable.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-to = ["u_core_reset.port_open", "u_apb_reset.port_open"]
-modes = ["func"]
-reason = "port gates fall with the raw reset and rise from the synchronized release"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-reason = "both resets assert asynchronously and release through mre_reset_sync"
-modes = ["func"]
-
-# Scan shift
-# Both clocks come from the tester's one source during shift, and the SDC
-# times them together. The lockup latch, open while clk is low, hands the
-# last clk flop of the APB chain to its first apb_clk flop half a cycle late.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "scan path from the clk flops through the lockup latch into the apb_clk flops, timed together in shift"
