@@ -149,17 +149,20 @@ $(FINAL)/mre.def: $(STAMPS)/final.sha
 
 final: $(FINAL)/mre.def
 
-# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist,
-# SPEF and SDC. Each corner's model is written in a session of its own.
-VIEWS_INPUTS = flow/views.tcl
+# Hand-off views: GDS, LEF abstract, netlist, SPEF for each corner, the
+# signed-off SDC of each mode, and a Liberty model for each corner, written
+# from the functional mode in a session of its own.
+VIEWS_INPUTS = flow/views.tcl constraints/mre_func.sdc constraints/mre_shift.sdc
 $(VIEWS)/mre.lef: $(FINAL)/mre.def $(VIEWS_INPUTS)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/mre.gds $(FINAL)/mre.v $(FINAL)/mre.sdc $(foreach corner,$(CORNER_NAMES),$(FINAL)/mre_$(corner).spef) $(VIEWS)/
-	grep -v '^set_driving_cell' $(FINAL)/mre.sdc > $(VIEWS)/mre_model.sdc
+	rm -rf $(VIEWS) $(MRE_BUILD)/views_work
+	mkdir -p $(VIEWS) $(MRE_BUILD)/views_work
+	cp $(FINAL)/mre.gds $(FINAL)/mre.v $(foreach corner,$(CORNER_NAMES),$(FINAL)/mre_$(corner).spef) $(VIEWS)/
+	cp constraints/mre_func.sdc constraints/mre_shift.sdc $(VIEWS)/
+	grep -v '^set_driving_cell' constraints/mre_func.sdc > $(MRE_BUILD)/views_work/mre_model.sdc
 	first=1; for corner in $(CORNER_NAMES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    MRE_VIEWS=$(VIEWS) MRE_VIEWS_LEF=$$first > /dev/null 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	    MRE_VIEWS=$(VIEWS) MRE_MODEL_SDC=$(MRE_BUILD)/views_work/mre_model.sdc MRE_VIEWS_LEF=$$first > /dev/null 2>&1 \
+	    || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
 	  first=0; \
 	done
 	ls $(VIEWS)

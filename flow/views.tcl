@@ -5,10 +5,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 set views $::env(MRE_VIEWS)
 
-# The constraints here have no set_driving_cell, which write_timing_model
-# would count into every arc of the model.
+# The model is written from the functional mode's constraints without their
+# set_driving_cell lines, which write_timing_model would count into every arc.
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $views/mre_model.sdc
+read_sdc $::env(MRE_MODEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $views/mre_$corner.spef
 set_propagated_clock [all_clocks]

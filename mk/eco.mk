@@ -130,21 +130,25 @@ $(ECO_FINAL)/mre.def: $(ECO_STAMPS)/final.sha
 	grep -h '^worst clock pin slew' $(ECO_LOGS)/timing_func_typ.log
 	cp $(ECO_RESULTS)/6_final.def $@
 
-# Hand-off views of revision B, as the base's: GDS, LEF abstract, Liberty
-# for each corner in a session of its own, netlist, SPEF and SDC
-ECO_VIEWS_INPUTS = $(addprefix $(ECO_FINAL)/,mre.def mre.odb mre.gds mre.v mre.sdc $(foreach corner,$(ECO_CORNERS),mre_$(corner).spef)) \
-  flow/views.tcl
+# Hand-off views of revision B, as the base's: GDS, LEF abstract, netlist,
+# SPEF, revision B's functional SDC and the shift SDC, and a Liberty model for
+# each corner, from revision B's functional mode in a session of its own
+ECO_VIEWS_INPUTS = $(addprefix $(ECO_FINAL)/,mre.def mre.odb mre.gds mre.v $(foreach corner,$(ECO_CORNERS),mre_$(corner).spef)) \
+  flow/views.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
 $(ECO_STAMPS)/views.sha: FORCE | $(ECO_FINAL)/mre.def
 	$(call eco_stage,$(ECO_VIEWS_INPUTS),$(ECO_ORFS))
 
 $(ECO_VIEWS)/mre.lef: $(ECO_STAMPS)/views.sha
-	rm -rf $(ECO_VIEWS)
-	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_FINAL)/mre.gds $(ECO_FINAL)/mre.v $(ECO_FINAL)/mre.sdc $(foreach corner,$(ECO_CORNERS),$(ECO_FINAL)/mre_$(corner).spef) $(ECO_VIEWS)/
-	grep -v '^set_driving_cell' $(ECO_FINAL)/mre.sdc > $(ECO_VIEWS)/mre_model.sdc
+	rm -rf $(ECO_VIEWS) $(ECO_BUILD)/views_work
+	mkdir -p $(ECO_VIEWS) $(ECO_BUILD)/views_work
+	cp $(ECO_FINAL)/mre.gds $(ECO_FINAL)/mre.v $(foreach corner,$(ECO_CORNERS),$(ECO_FINAL)/mre_$(corner).spef) $(ECO_VIEWS)/
+	cp $(ECO_FUNC_SDC) $(ECO_VIEWS)/mre_func.sdc
+	cp $(ECO_SHIFT_SDC) $(ECO_VIEWS)/mre_shift.sdc
+	grep -v '^set_driving_cell' $(ECO_FUNC_SDC) > $(ECO_BUILD)/views_work/mre_model.sdc
 	first=1; for corner in $(ECO_CORNERS); do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    MRE_VIEWS=$(ECO_VIEWS) MRE_VIEWS_LEF=$$first > /dev/null 2>&1 || { tail -30 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
+	    MRE_VIEWS=$(ECO_VIEWS) MRE_MODEL_SDC=$(ECO_BUILD)/views_work/mre_model.sdc MRE_VIEWS_LEF=$$first > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
 	  first=0; \
 	done
 	ls $(ECO_VIEWS)
