@@ -28,7 +28,7 @@ MODE_NAMES = func shift
 STAGE_LOGS = 2_1_floorplan.log 2_2_floorplan_macro.log 2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log \
   3_1_place_gp_skip_io.log 3_2_place_iop.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log checks.log
 
-.PHONY: synth floorplan place cts grt route final views ci-flow early equivalence check-floorplan test-check-floorplan picture FORCE
+.PHONY: synth floorplan place cts grt route final views ci-flow early equivalence check-floorplan test-check-floorplan picture pin-list FORCE
 FORCE:
 
 # Stage stamps
@@ -213,3 +213,9 @@ readme-picture: $(FINAL)/mre.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(FINAL)/mre.def MRE_PICTURE_STEM=$(MRE_BUILD)/readme/mre MRE_PICTURE_ROUTED=1 \
 	  MRE_PICTURE_PIXELS=420 $(PICTURE) flow/picture.tcl > $(MRE_BUILD)/readme/picture.log 2>&1 || { tail -20 $(MRE_BUILD)/readme/picture.log; exit 1; }
 	cp $(MRE_BUILD)/readme/mre_routing.png runs/mre_layout.png
+
+# Pin positions of both revisions, generated into the integration notes'
+# pin page from the final DEFs
+pin-list: $(FINAL)/mre.def $(ECO_FINAL)/mre.def scripts/pin_list.py
+	$(PYTHON) scripts/pin_list.py --revision "Base revision" $(FINAL)/mre.def $(FINAL)/mre.v \
+	  --revision "Revision B" $(ECO_FINAL)/mre.def $(ECO_FINAL)/mre.v --out doc/pins.rst
