@@ -42,12 +42,64 @@ In shift mode every port has 4 ns. Inputs are taken as driven by ``BUFx2_ASAP7_7
 
 Revision B of the top-level floorplan raises the request input delay to 590 ps and moves egress link 3 (``eg3_valid``, ``eg3_data``, ``eg3_credit``) to the south edge with a 555 ps budget. Both revisions are delivered.
 
+Pin positions
+-------------
+
+The pin positions page (Umangite-MRE pin positions) lists every signal pin of both revisions with its layer, edge and centre. It is generated from the final DEFs, and is the one list of positions to plan the top against. Pins on the east and west edges are on M4 and those on the north and south edges on M5. Revision B moves the 57 pins of egress link 3 to the south edge and leaves every other pin where the base revision has it.
+
 Power
 -----
 
-The block's supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. Signals use M1 to M7, so the top may route over the block on M8 and M9 only where it keeps to the straps' tracks. The static IR drop inside the block is held to 3% of the supply at the macro powers of the specification (3 mW for the node memory, 1.5 mW for each 256-word macro, 1 mW for each other macro); drop in the chip's own grid comes on top.
+The block's supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, which run across the whole core. The VSS straps are centred 6.16 um and the VDD straps 9.76 um from the die's lower-left corner, and each pair repeats every 10.8 um up the die on M8 and every 21.6 um across it on M9. Signals inside the block stay on M2 to M7, so the layout has nothing on M8 and M9 between the straps. The abstract does not show that gap, and blocks both layers over the whole block (Hand-off views).
+
+Static IR drop inside the block is held to 3% of the supply on each rail, at the workload's full-load power and at fixed macro powers (3 mW for the node memory, 1.5 mW for each 256-word macro, 1 mW for each register file). The figure holds only for the feed points that the analysis assumes, because the chip's bump map is not fixed yet. The chip's bump and grid plan must therefore give the block these points:
+
+* 20 flip-chip pads of 16 um at a 43.2 um pitch in both directions, 10 for ``VDD`` and 10 for ``VSS``, alternating in a checkerboard
+* pad columns centred on every second M9 pair from the west edge, and pad rows centred 10.8 um above the south edge and every 43.2 um above that
+* each pad landing on the M9 strap of its own rail, which it meets at three points, at the row's y and 6 um to either side
+
+The table gives each pad's rail and the x of the M9 strap that it lands on, in um from the die's lower-left corner.
+
+============== ============= ============== ============== ===============
+Pad row y (um) Column x 7.96 Column x 51.16 Column x 94.36 Column x 137.56
+============== ============= ============== ============== ===============
+183.6          VDD on 9.76   VSS on 49.36   VDD on 96.16   VSS on 135.76
+140.4          VSS on 6.16   VDD on 52.96   VSS on 92.56   VDD on 139.36
+97.2           VDD on 9.76   VSS on 49.36   VDD on 96.16   VSS on 135.76
+54.0           VSS on 6.16   VDD on 52.96   VSS on 92.56   VDD on 139.36
+10.8           VDD on 9.76   VSS on 49.36   VDD on 96.16   VSS on 135.76
+============== ============= ============== ============== ===============
+
+The points follow the M9 pitch, so they move with the grid. A chip plan with fewer pads or pads elsewhere needs the block's drop analysed again on its own points.
+
+The 3% covers the drop inside the block, from the feed points on the M9 straps down to the cells. The analysis uses a 0.7 V supply, so the limit is 21 mV. Run 13 measured 2.53% (17.7 mV) on the worse rail, which leaves 0.47% (3.3 mV) of the block's limit unused. The drop in the bumps, the package and the chip's own grid comes on top of the block's. A chip that allows a total drop of D from its supply to the cells therefore has D less 3% for its own share if it plans against the block's limit, or D less 2.53% against the present figure.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, enabled by ``scan_en``. ASAP7's scan flops have only an inverting output, so the data on a chain comes out inverted at every flop; the chain description lists the polarity of each position.
+
+Hand-off views
+--------------
+
+``make views`` writes the base revision's views to ``build/mre/views/``, and ``make eco-views`` writes revision B's to ``build/mre_revb/views/``. Each folder holds the same set of files.
+
+================= ====================================================================================================================
+File              Contents
+================= ====================================================================================================================
+``mre.gds``       Layout, with the standard cells merged in. The 14 memories are empty cells, since the kit's memories have no layout.
+``mre.lef``       Abstract (below)
+``mre.v``         Final netlist, without taps and fill
+``mre_slow.spef`` Parasitics extracted for the SS corner
+``mre_fast.spef`` Parasitics extracted for the FF corner
+``mre_func.sdc``  Functional mode's constraints as signed off. Revision B has its own.
+``mre_shift.sdc`` Scan shift mode's constraints as signed off, the same in both revisions
+``mre_slow.lib``  Timing model of the functional mode at SS (0.63 V, 100 C)
+``mre_fast.lib``  Timing model of the functional mode at FF (0.77 V, 0 C)
+================= ====================================================================================================================
+
+The kit has one set of extraction rules, so the two SPEF files differ only in rounding, and the corner comes from the cell libraries. Each timing model is written in a session of its own, with that corner's libraries and SPEF and the functional constraints without their ``set_driving_cell`` lines, which the model would otherwise count into every arc. There is no model of shift mode. Paths through the memories rest on the macros' typical-only timing views, derated by 10% in the constraints, so their timing in the models is an estimate.
+
+Both SDC files source sign-off's SDC script ``/opt/signoff/sdc.tcl`` for its procedure ``at_mean_arrival``. That procedure references each port budget to the mean clock arrival at the port registers. Once the tree is built it returns ``-clock clk`` (or ``apb_clk``) with ``-reference_pin`` naming the register clock pin nearest the mean at every corner, and before the tree it returns ``-clock`` alone. A tool that reads the files needs that script, or the words ``-clock clk -reference_pin PIN`` written in with the pin that it picks. On the layout of Run 13's scripts it picks ``g_quad[2].u_quadrant.tail[29]$_SDFF_PP0_/CLK`` for ``clk`` and ``u_apb.held_wdata[2]$_DFFE_PP_/CLK`` for ``apb_clk``, and any change to the layout can move the pick.
+
+The abstract is the block's outline, 150.66 x 209.25 um, with the 532 signal pins and the ``VDD`` and ``VSS`` straps on M8 and M9 as supply pins. Its obstructions cover the whole outline on every metal layer from M1 to M9, and on the four threshold-voltage layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``). A router that reads it will therefore keep every top-level wire off the block, on M8 and M9 too, and reach the straps only as pins.

@@ -3,7 +3,7 @@ Umangite-MRE specification
 
 Umangite-MRE is the flood and multicast replication engine of one of the chip's two packet pipelines. It accepts one request per cycle from the ingress pipeline, works out which of the 64 ports get a copy, and hands the copies to four credit-based egress links, one per 16-port quadrant. Bridged traffic is replicated from a 64-bit membership bitmap and routed traffic from a group bitmap, a linked replication list, or both. When every copy of a packet has been queued, the engine sends the buffer manager a release with the number of copies. The block is built flat in ASAP7 at 900 MHz with 14 SRAM macros and is signed off as one level, ``mre``.
 
-What is seen at the ports and in the tables is given in the interface page (Umangite-MRE interface). This page describes how the engine is built: units, pipeline, memories, clocks, resets, floorplan and budgets.
+What is seen at the ports and in the tables is given in the interface page (Umangite-MRE interface). This page describes how the engine is built: units, pipeline, memories, clocks and resets, floorplan, power grid, clock tree and port budgets.
 
 Targets
 -------
@@ -172,6 +172,335 @@ Scan
 ----
 
 Eight chains of near equal length are stitched by location after global placement. The APB domain's flops form the end of one chain behind a lockup latch. No chain ends on a synchronizer's first stage. The clock gates' test enables are tied to ``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline was set at RTL freeze from the synthesized netlist at a starting utilization of 52%. ``flow/outline.py`` counts every plain flop at the area of the scan flop that replaces it after the floorplan, adds the macros, and makes the core 1.4 times as tall as it is wide. The width is then rounded up to ten sites (0.54 um) and the height to whole rows (0.27 um). For the frozen netlist, as built with Run 13's scripts, that gives:
+
+================================== ===================================================================
+Quantity                           Value
+================================== ===================================================================
+Standard cells                     5,235.8 um2
+Standard cells, scan flops counted 5,875.5 um2 (8,776 flops)
+Macros                             9,660.3 um2 (14)
+Core area needed                   (5,875.5 + 9,660.3) / 0.52 = 29,876.6 um2
+Core width                         sqrt(29,876.6 / 1.4) = 146.08, rounded up to 146.34 um (271 x 0.54)
+Core height                        1.4 x 146.34 = 204.88, rounded up to 204.93 um (759 rows)
+Core                               146.34 x 204.93 um = 29,989.5 um2, 51.8% used
+Die                                core and 2.16 um on each side, 150.66 x 209.25 um = 31,526 um2
+================================== ===================================================================
+
+The script now writes this core whatever the netlist, and only records what the netlist at hand would give, so that resynthesis for a constraint or a repair can't move the floorplan.
+
+The node memory (``fakeram7_2048x39``) is 20.33 x 166.6 um, longer than the core is wide, so it can only stand north to south along the long side. It gets a strip of its own, centred on the core's height, with its pins along its whole west edge.
+
+Macros
+~~~~~~
+
+The macros are placed in columns that follow the data flow from west to east. Requests enter on the west edge and pass between the flood banks to the resolver. The flood column and the group column face each other across the resolver, the walker loop runs from the resolver across the walker band to the node strip, and the quadrant band holds one queue file per quadrant near the east edge. The table is read from the final DEF of the layout of Run 13's scripts, and revision B has the same placement. DEF orientation ``FN`` is the flow's ``MY``, a mirror about the vertical axis.
+
+========================================== ====================== ====== =========== ====== ====== ====== =========
+Instance                                   Macro                  Orient x from (um) y from x to   y to   Pins face
+========================================== ====================== ====== =========== ====== ====== ====== =========
+``u_resolver.g_flood[0].u_bank.u_macro``   ``fakeram_256x64``     FN     19.66       162.00 36.38  204.00 east
+``u_resolver.g_flood[1].u_bank.u_macro``   ``fakeram_256x64``     FN     19.66       118.80 36.38  160.80 east
+``u_resolver.g_flood[2].u_bank.u_macro``   ``fakeram_256x64``     FN     19.66       51.84  36.38  93.84  east
+``u_resolver.g_flood[3].u_bank.u_macro``   ``fakeram_256x64``     FN     19.66       8.64   36.38  50.64  east
+``u_resolver.u_isolation.u_macro``         ``fakeregfile_64x64``  N      50.22       90.72  58.58  118.72 west
+``u_resolver.g_group[0].u_bitmap.u_macro`` ``fakeram_256x64``     N      62.59       164.16 79.31  206.16 west
+``u_resolver.g_group[0].u_record.u_macro`` ``fakeram7_256x32``    N      62.59       120.96 70.95  162.96 west
+``u_resolver.g_group[1].u_record.u_macro`` ``fakeram7_256x32``    N      62.59       47.52  70.95  89.52  west
+``u_resolver.g_group[1].u_bitmap.u_macro`` ``fakeram_256x64``     N      62.59       4.32   79.31  46.32  west
+``u_walker.u_nodes.u_macro``               ``fakeram7_2048x39``   N      100.76      21.60  121.09 188.20 west
+``g_quad[0].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     125.12      166.32 133.48 199.92 east
+``g_quad[1].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     125.12      114.48 133.48 148.08 east
+``g_quad[2].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     125.12      62.64  133.48 96.24  east
+``g_quad[3].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     125.12      12.96  133.48 46.56  east
+========================================== ====================== ====== =========== ====== ====== ====== =========
+
+The flood banks are mirrored so that their pins face east into the resolver, banks 0 and 1 north of the request channel and banks 2 and 3 south of it. The group column holds a record bank and a bitmap bank on each side of its own channel, the record banks next to the channel, with the pins facing west into the resolver, so both columns converge on it. The isolation file sits in the resolver at the mouth of the group channel, level with the request channel. The walker band runs between the group column and the node strip, and the walker loop crosses from the node memory's west pins into it. East of the strip the queue files are mirrored so that their pins face the egress logic between them and the east edge, quadrant 0 at the north, each beside its link's stretch of the east edge.
+
+Channels, halos and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script gives its coordinates on a 150 x 210 um plan and scales them to the core, by 0.976 in both directions. Each macro then moves up by up to seven rows until its pins sit on M4 tracks (Run 04), so the channels in the DEF differ from the plan by up to 2.16 um.
+
+=============================== ======================================================================= ==========================
+Space                           Plan                                                                    In the DEF (um)
+=============================== ======================================================================= ==========================
+Request channel                 26 um, 25.4 um at the core's scale                                      24.96 (y 93.84 to 118.80)
+Group channel                   the isolation file and two halos and two rows, 28 + 4 + 0.54 = 32.54 um 31.44 (y 89.52 to 120.96)
+Resolver, flood to group column plan x 35 to 62                                                         26.21 (x 36.38 to 62.59)
+Isolation file to group column  two halos, 4 um                                                         4.01
+Walker band                     plan x 79 to 100                                                        21.46 (x 79.31 to 100.76)
+Node strip to queue files       two halos, 4 um                                                         4.02
+Queue files to core edge                                                                                15.02 (x 133.48 to 148.50)
+=============================== ======================================================================= ==========================
+
+Every macro has a halo of 2 um on each side, which is a placement blockage, and the rows under it are cut by the tap step. The macros' power grids use half of it (below). Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only the supply. The root clock gates and their enable flops are fixed at the die centre before placement (Clock tree).
+
+Pin sides
+~~~~~~~~~
+
+Pins on the east and west edges are on M4 and those on the north and south edges on M5. Each group is spread evenly over its stretch of the edge, in bus order, and each pin is then snapped to a track, so neighbouring pins of a group stand at two spacings one track (48 nm) apart, for example 288 and 336 nm along the request bus. The spans below are between the first and last pin centres, from the final DEFs. Every position is listed in the pin positions page (Umangite-MRE pin positions).
+
+====================================== ============================================================== =========================
+Ports                                  Base revision                                                  Revision B
+====================================== ============================================================== =========================
+``req_*``                              west, y 90.16 to 119.10, at the request channel                same
+``pol_*``                              west, y 58.96 to 85.88                                         same
+``eg0_*``                              east, y 163.40 to 187.36                                       same
+``eg1_*``                              east, y 114.59 to 138.59                                       same
+``eg2_*``                              east, y 62.89 to 86.84                                         same
+``eg3_credit``                         east, y 5.29 to 11.72                                          south, x 129.71 to 137.05
+``eg3_data``, ``eg3_valid``            east, y 12.16 to 29.29                                         south, x 141.18 to 150.16
+``clk``, ``rst_n``                     north, x 75.32 and 77.29                                       same
+``apb_clk``, ``apb_rst_n``, ``apb_p*`` north, x 33.13 to 62.51, over the table engine                 same
+``rel_*``                              north, x 80.51 to 98.46, over the walker band                  same
+``scan_in[k]``, ``scan_out[k]``        south, one pair in each eighth of the width, x 10.81 to 139.84 same
+``scan_en``                            south, x 75.32                                                 same
+====================================== ============================================================== =========================
+
+Revision B takes link 3 to the south edge at quadrant 3's corner. The data and valid pins sit east of the last scan pair, under their port buffers, and the credits west of it. With the data pins west of the pair their wires ran under the quadrant's clock trunk and moved its registers' clock by up to 1.7 ps (Run 11).
+
+Power grid
+----------
+
+Core grid
+~~~~~~~~~
+
+The core grid runs from the rails of the rows on M1 and M2 up to the M8 and M9 straps, which are the block's supply pins. Above M2 every layer carries its straps in VDD and VSS pairs, and the pitch below is that of one net. Where the straps lie is given in the integration notes (Umangite-MRE integration notes, Power).
+
+===== ============== ========== =================== ========== ==========
+Layer Direction      Width (um) VDD to VSS gap (um) Pitch (um) Vias up to
+===== ============== ========== =================== ========== ==========
+M1    along the rows 0.018                          0.54       M2
+M2    along the rows 0.018                          0.54       M5
+M5    vertical       0.12       0.072               5.4        M6
+M6    horizontal     0.288      0.096               5.4        M7
+M7    vertical       0.544      0.64                10.8       M8
+M8    horizontal     1.6        2.0                 10.8       M9
+M9    vertical       1.6        2.0                 21.6
+===== ============== ========== =================== ========== ==========
+
+The via arrays from M6 to M7 and from M8 to M9 have their cut pitch widened (0.078 and 0.114 um). The stock M6 to M7 arrays put cuts 34 nm apart where the rules want 45 nm, and the stock M8 to M9 arrays break the GDS's wire checks. M8 runs at half the M9 pitch because with one M8 pair across each queue file the north-east file still read 4.6% of static drop (Run 12). M9 keeps 21.6 um, which the feed points follow.
+
+Macro grids
+~~~~~~~~~~~
+
+The macros' supply pins are M4 rails, which the macro grids cross with straps of their own. Both grids have a halo of 1 um, half the placement halo, so that the rails of the rows beside a macro still meet a strap.
+
+============= ======================= =================================================================== ========================
+Grid          Macros                  Straps over the macro                                               Reaches the core grid at
+============= ======================= =================================================================== ========================
+Default       the nine SRAMs          M5 0.12 um and M6 0.288 um, both at 5.4 um                          M7
+Register file the five register files M5 0.12 um at 1.08 um, M6 0.288 um at 5.4 um, M7 0.544 um at 3.6 um M8
+============= ======================= =================================================================== ========================
+
+A register file is 8.36 um wide, narrower than the 10.8 um pitch of the core's M7 pairs, so its M6 straps could miss the M7 pair of one net (Run 03). Two M5 straps across the isolation file also carried too little current, and it read 16% of static drop (Run 12). The register files' own M5 straps at a fifth of the pitch and their M7 straps joined to M8 fix both.
+
+Feed points and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR analysis feeds the grid at the M9 straps through an assumed flip-chip array, because the chip's bump map is not fixed. There are 20 pads of 16 um at a 43.2 um pitch both ways, VDD and VSS alternating in a checkerboard, and each lands on its own rail's strap of every second M9 pair. The integration notes state the array as a requirement on the chip (Umangite-MRE integration notes, Power).
+
+======================================== ========= ================== =================== =================================
+Grid                                     Run       Worst rail         Other rail          Worst point
+======================================== ========= ================== =================== =================================
+Run 10's grid                            12        VDD 15.9% (112 mV) VSS 3.97% (27.8 mV) isolation file, (54.4, 104.64) um
+register file grid, before the M8 change 12, trial VDD 4.58%          VSS within 3%       queue file 0
+register file grid, M8 at 10.8 um        13        2.53%              2.53% or less       not recorded
+======================================== ========= ================== =================== =================================
+
+Run 13's record gives only the worse rail's figure. It does not say which rail that was or where the worst point lies, and no report of that run's IR analysis is kept in the build folder.
+
+Clock tree
+----------
+
+``clk`` enters on the north edge at x 75.32 um. The tree builder starts from a BUFx12 near the pin and uses buffers only (BUFx4 to BUFx12, no inverters), so that the macro clock pins can hang below a tree buffer. Clock wires are routed on M4 to M7, and before routing they are estimated with M5's resistance and capacitance, since most of the tree ends up there.
+
+Root gates
+~~~~~~~~~~
+
+The nine root gates (ICGx2) and their enable flops are fixed in the three rows nearest the die centre, three pairs to a row, each flop right beside its gate (x 71.6 to 79.0 um, in the rows at y 104.22, 104.49 and 104.76 um). The top tree takes the gates' clock pins as sinks along with the ungated registers, and each gate drives a tree of its own.
+
+A root gate sits a few buffers below the port, while its enable flop is a leaf of the tree. At SS the walker gate sees the edge at 130.4 ps (early, with OCV) and its enable flop at 423.0 ps (late), so the enable must settle almost 300 ps earlier in the cycle than a register input would. With the flop beside the gate and a single inverter between them the path takes 120 ps. The gates' test enables come from ``scan_en``, which the layout's constraints give two core cycles for the same reason (Run 05). Sign-off holds ``scan_en`` at 0 in the functional mode and times it under its 4 ns budget in shift mode.
+
+============================= ====================== ===========================
+Gate                          Clocks                 Enable setup slack, SS (ps)
+============================= ====================== ===========================
+``u_resolver_gate``           resolver and its banks 631.0
+``u_expander_gate``           expander               637.0
+``u_walker_gate``             walker and node memory 616.5
+``g_quad_gate[0]`` to ``[3]`` quadrants 0 to 3       645.0, 668.6, 670.4, 652.8
+``u_release_gate``            release unit           628.1
+``u_tables_gate``             table engine           619.0
+============================= ====================== ===========================
+
+The slacks were measured on the layout of Run 13's scripts, with the final DEF, the slow SPEF and the functional constraints.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+The 14 macros have 19 clock pins, one on each SRAM and a read and a write clock on each register file. A macro clock pin is 25 fF, as much as 50 register clock pins, and left on its net it gets a tree of its own from the tree builder, far earlier than the registers. The pins are therefore taken off their nets before the tree is built. Afterwards each gets a BUFx8 of its own, 2.5 um outside the macro edge nearest the pin and level with it, fed from the net one level above the leaf nearest the pin. The macro's clock then stays level with the registers around it, and no leaf carries a macro. In Run 09 this took the worst clock pin slew at TT from 120.2 to 37.5 ps and the port register skew at SS from 64.5 to 15.5 ps.
+
+Aims and figures
+~~~~~~~~~~~~~~~~
+
+The tree builder's skew bound is 40 ps (3.6% of the period) and its slew aim 60 ps at SS, which keeps the clock pins well under sign-off's limit of 60 ps at TT. The bound applies while the tree is built. The macro buffers, repair and routing come afterwards, and nothing holds the routed tree to it. No insertion delay is aimed for, since every port budget counts from the mean arrival at the port registers. The mean is taken midway between the early and late arrival, as the constraints' ``at_mean_arrival`` takes it.
+
+================================================ ========================================= ============ ==========================
+Figure                                           Limit                                     Measured     Source
+================================================ ========================================= ============ ==========================
+Clock pin slew, TT                               60 ps                                     40.6 ps      Run 13, sign-off
+Clock transition, SS                             85 ps (the constraints, set after Run 13) not measured
+Clock skew                                       report only                               54.1 ps      Run 13, sign-off
+Port register skew, SS                           55.5 ps (5% of the period)                11.4 ps      Run 13, sign-off
+Mean arrival of ``clk`` at the registers, SS     none                                      405.8 ps     layout of Run 13's scripts
+Mean arrival of ``clk`` at the registers, FF     none                                      213.1 ps     layout of Run 13's scripts
+Mean arrival of ``apb_clk`` at the registers, SS none                                      138.4 ps     layout of Run 13's scripts
+================================================ ========================================= ============ ==========================
+
+Budgets
+-------
+
+Every port budget is an external delay counted from the mean clock arrival at the port registers (Umangite-MRE integration notes, Port timing). What is left inside the block is the period less the budget and the 35 ps setup uncertainty, for example 1,111 - 500 - 35 = 576 ps on the request bus. The block is timed at SS with 5% OCV (late delays x 1.05, early x 0.95, and the macros x 1.10 and x 0.90), so the time that a path uses holds its derated data delay, the setup or clock-gating check at its end, and the gap between the late clock at the reference register and the early clock at the capturing one. The used time is what is left less the measured slack.
+
+Take the request bus. Its worst path runs from ``req_valid`` through the input buffer, two hold buffers and three gates into ``u_req_in.ready_q``, which it reaches 258.5 ps after the external delay. The register's setup takes 34.0 ps. Its clock arrives at 374.4 ps (early), 61.1 ps before the reference register's at 435.5 ps (late), and about 40 ps of that gap is the OCV on the two clock paths. Together that is 353.6 ps, which leaves 222.4 ps.
+
+The figures were measured with OpenROAD's timer on the final DEF and slow SPEF of the layout of Run 13's scripts, with the functional constraints of those scripts, and revision B's rows on its own final layout with its own functional constraints. Shift mode was not measured on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 10 8 30 8 8
+
+   * - Interface
+     - Ports
+     - Budget (ps)
+     - Left (ps)
+     - Worst setup path, SS
+     - Slack (ps)
+     - Used (ps)
+   * - Request in
+     - ``req_valid``, ``req_data``
+     - 500
+     - 576
+     - ``req_valid`` to ``u_req_in.ready_q``
+     - 222.4
+     - 353.6
+   * - Request in, revision B
+     - ``req_valid``, ``req_data``
+     - 590
+     - 486
+     - ``req_valid`` to ``u_req_in.ready_q``
+     - 132.4
+     - 353.6
+   * - Request ready
+     - ``req_ready``
+     - 500
+     - 576
+     - ``u_core_reset.port_open[0]`` to ``req_ready``
+     - 250.6
+     - 325.4
+   * - Policer
+     - ``pol_valid``, ``pol_data``
+     - 445
+     - 631
+     - ``pol_data[20]`` to ``u_storm.update[20]``
+     - 334.4
+     - 296.6
+   * - Credits, links 0 to 2
+     - ``eg0_credit`` to ``eg2_credit``
+     - 445
+     - 631
+     - ``eg0_credit[12]`` to a clock gate's enable (``clockgate$_205``)
+     - 175.8
+     - 455.2
+   * - Credits, link 3
+     - ``eg3_credit``
+     - 445
+     - 631
+     - ``eg3_credit[12]`` to ``clockgate$_207``
+     - 221.9
+     - 409.1
+   * - Credits, link 3, revision B
+     - ``eg3_credit``
+     - 555
+     - 521
+     - ``eg3_credit[12]`` to ``clockgate$_207``
+     - 94.2
+     - 426.8
+   * - Egress, links 0 to 2
+     - ``egN_valid``, ``egN_data``
+     - 445
+     - 631
+     - ``g_quad[1].u_quadrant.eg_valid`` to ``eg1_valid``
+     - 345.8
+     - 285.2
+   * - Egress, link 3
+     - ``eg3_valid``, ``eg3_data``
+     - 445
+     - 631
+     - ``g_quad[3].u_quadrant.eg_data[35]`` to ``eg3_data[35]``
+     - 320.9
+     - 310.1
+   * - Egress, link 3, revision B
+     - ``eg3_valid``, ``eg3_data``
+     - 555
+     - 521
+     - ``g_quad[3].u_quadrant.eg_data[35]`` to ``eg3_data[35]``
+     - 211.1
+     - 309.9
+   * - Release
+     - ``rel_valid``, ``rel_handle``, ``rel_count``
+     - 500
+     - 576
+     - ``u_release.rel_count[11]`` to ``rel_count[11]``
+     - 273.1
+     - 302.9
+   * - Scan in
+     - ``scan_in``
+     - 500
+     - 576
+     - ``scan_in[5]`` to ``g_quad[3].u_quadrant.head[55]`` (SI)
+     - 268.5
+     - 307.5
+   * - Scan out, core chains
+     - ``scan_out``
+     - 500
+     - 576
+     - ``g_quad[2].u_quadrant.credit[0]`` to ``scan_out[7]``
+     - 336.5
+     - 239.5
+   * - Scan out, chain ending in the APB domain
+     - ``scan_out``
+     - 500 within the 1,111 ps crossing bound
+     - 611
+     - ``u_apb.held_wdata[30]`` to ``scan_out[2]``
+     - 91.3
+     - 519.7
+   * - APB in (10 ns)
+     - ``apb_psel`` and the other inputs
+     - 4,000
+     - 5,965
+     - ``apb_psel`` to an APB clock gate's enable (``clockgate$_3``)
+     - 5,677.5
+     - 287.5
+   * - APB out (10 ns)
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 4,000
+     - 5,965
+     - ``u_apb.apb_pready`` to ``apb_pready``
+     - 5,749.5
+     - 215.5
+
+The credits are the tightest core inputs. Besides their registers they feed, through three OR levels, the enable of a clock gate that synthesis inferred, and that gate sees the clock 131 ps before the reference register (both with OCV) and has a 49.7 ps setup check. Revision B's larger external delay on link 3 leaves those paths 94.2 ps. The ``scan_out`` path with the least slack starts at the APB register that ends its chain. It is bounded by the crossing's 1,111 ps rather than by the clock, carries eight hold buffers for shift mode, and has no function outside shift.
+
+Hold against the 0 ps minimum delays was met on every port group, at SS and FF on the base revision and at SS on revision B. The least margin was at FF, 8.3 ps on ``eg0_credit[11]`` and 8.9 ps on ``apb_paddr[14]``.
 
 RTL freeze
 ----------
