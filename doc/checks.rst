@@ -19,8 +19,9 @@ Make target        Script                         What it measures              
                                                                                                         gives
 ``idle-power``     ``scripts/idle_power``         Standard-cell power in the workload's idle phase as a At most 15% (the specification's idle power
                                                   share of its full-load phase                          limit)
-``clock-report``   ``scripts/clock_report.tcl``   Insertion delay and skew of each clock at each        Report only
-                                                  corner, at the port registers and across the tree
+``clock-report``   ``scripts/clock_report.tcl``   Setup slack at each root gate's enable, insertion     Every root gate's enable slack zero or better;
+                                                  delay and skew of each clock, each root gate's        every section found; the rest is reported
+                                                  subtree, the port registers and the macros
 ================== ============================== ===================================================== =============================================
 
 ``make checks`` runs all six on the final design, as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
@@ -82,7 +83,11 @@ Clock report
 
 The script runs in OpenROAD at one corner a run, and ``make clock-report`` runs it at SS and FF. It reads a DEF with its clock tree and either the routed parasitics of that corner or an estimate from the placement. Arrivals are nominal, without the derates of the constraints, which are timing margins and not part of the tree.
 
-For each clock it takes the arrival of the rising edge at every register clock pin, macros included. The port registers are the first registers behind each input and ahead of each output, found through up to ten cells of port and hold buffers, with the clock, reset and scan ports left out. For each group the report gives the count, the earliest, mean and latest arrival (the insertion delay) and their spread (the skew), with the pins of the earliest and latest arrival. A clock whose register clock pins sit on its own port net has no tree, and the report fails.
+The root clock gates are the gates that the clock reaches with every gate's own arcs switched off, named ``*.u_icg`` as the flow's floorplan names them. For each one the report gives the setup slack at its enable pin with the constraints' derates and uncertainty, the register that the worst path starts from and its distance from the gate. Synthesis also infers gates on the first level, which are counted but not judged.
+
+Arrivals are the nominal late rising arrivals at the clock pins. For each clock the report gives the registers, the port registers and the macro clock pins as separate groups, and then one group for each root gate's subtree, with its registers and macros. The port registers are the first registers behind each input and ahead of each output, found through up to ten cells of port and hold buffers, with the clock, reset and scan ports left out. For each group the report gives the count, the earliest, mean and latest arrival (the insertion delay) and their spread (the skew), with the pins of the earliest and latest arrival.
+
+The report fails when a root gate's enable slack is negative or has no setup check, when no root gate is found or one is not on the first level, when a clock has no tree or reaches no register, and when the port register, macro or subtree section is empty. Every reason is printed before it exits.
 
 Bad inputs
 ----------
@@ -104,4 +109,6 @@ mended short chain                                        core cycles that the l
 ``power_report_no_macro.log``       ``idle_power``        A power report without its macro row
 ``clock_no_tree.def`` and           ``clock_report.tcl``  Two registers straight on the clock port, with no tree
 ``clock_no_tree.sdc``
+``clock_gated.def`` with            ``clock_report.tcl``  A gated tree at a 100 ps period: the root gate's enable misses
+``clock_gate_short_period.sdc``                           setup (the same DEF with ``clock_gated.sdc`` at 1,111 ps passes)
 =================================== ===================== ================================================================

@@ -80,19 +80,22 @@ idle-power: $(POWER_NETLIST)
 	$(PYTHON) scripts/idle_power --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --platform $(PLATFORM_DIR) \
 	  --corner $(POWER_CORNER) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(CHECKS_BUILD)/power
 
-# Clock insertion delay and skew at each corner, once the tree exists
+# Clock insertion delay, skew and root-gate enable slack at each corner, once
+# the tree exists. Every corner runs even when another fails.
 define clock_corner
-	@MRE_DEF=$(CLOCK_DEF) MRE_SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MRE_CORNER=$(1) \
-	  $(if $(CLOCK_SPEF_$(1)),MRE_SPEF=$(CLOCK_SPEF_$(1))) \
-	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/$(1).log 2>&1 \
-	  || { tail -5 $(CHECKS_BUILD)/clock/$(1).log; exit 1; }
-	@sed -n '/^Clock report/,/^clock_report:/p' $(CHECKS_BUILD)/clock/$(1).log
-
+MRE_DEF=$(CLOCK_DEF) MRE_SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MRE_CORNER=$(1) \
+  $(if $(CLOCK_SPEF_$(1)),MRE_SPEF=$(CLOCK_SPEF_$(1))) \
+  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/$(1).log 2>&1 || status=1; \
+if grep -q '^Clock report' $(CHECKS_BUILD)/clock/$(1).log; then \
+  sed -n '/^Clock report/,/^clock_report: [A-Z]* at corner/p' $(CHECKS_BUILD)/clock/$(1).log; \
+else \
+  tail -5 $(CHECKS_BUILD)/clock/$(1).log; \
+fi;
 endef
 
 clock-report: $(CLOCK_DEF)
 	@mkdir -p $(CHECKS_BUILD)/clock
-	$(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner)))
+	@status=0; $(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner))) exit $$status
 
 # Every check must fail on its bad input in tests/cases.
 test-checks:

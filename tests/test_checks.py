@@ -3,6 +3,7 @@
 import importlib.machinery
 import importlib.util
 import os
+import re
 import subprocess
 import sys
 
@@ -160,15 +161,45 @@ def test_power_report_without_macro_row_fails():
 
 
 # Clock report
+def clock_report(definition, constraints, **env):
+    return run("clock_report.tcl", env={"MRE_DEF": definition, "MRE_SDC": constraints, "PLATFORM_DIR": PLATFORM,
+                                        "MRE_CORNER": "SS", **env})
+
+
 def test_design_without_clock_tree_fails():
-    result = run("clock_report.tcl", env={"MRE_DEF": case("clock_no_tree.def"), "MRE_SDC": case("clock_no_tree.sdc"),
-                                          "PLATFORM_DIR": PLATFORM, "MRE_CORNER": "SS"})
+    result = clock_report(case("clock_no_tree.def"), case("clock_no_tree.sdc"))
     assert result.returncode == 1
     assert "clock_report: FAIL, clock clk has no clock tree: 2 register clock pins" in result.stdout
 
 
 def test_missing_def_fails_clock_report(tmp_path):
-    result = run("clock_report.tcl", env={"MRE_DEF": str(tmp_path / "missing.def"), "MRE_SDC": case("clock_no_tree.sdc"),
-                                          "PLATFORM_DIR": PLATFORM, "MRE_CORNER": "SS"})
+    result = clock_report(str(tmp_path / "missing.def"), case("clock_no_tree.sdc"))
     assert result.returncode == 1
     assert "cannot read" in result.stdout
+
+
+def test_late_root_gate_enable_fails():
+    result = clock_report(case("clock_gated.def"), case("clock_gate_short_period.sdc"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "clock_report: FAIL, root clock gate u_core_gate.u_icg has enable setup slack -" in result.stdout
+
+
+def test_gated_tree_passes():
+    result = clock_report(case("clock_gated.def"), case("clock_gated.sdc"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "clock_report: PASS at corner SS" in result.stdout
+    assert re.search(r"^u_core_gate\.u_icg +clk +[0-9.]+ +enable_q ", result.stdout, re.M)
+    for row, count in (("clk, registers", 3), ("clk, port registers", 3), ("clk, macros", 1), ("u_core_gate.u_icg", 3)):
+        assert re.search(rf"^{re.escape(row)} +{count} +[0-9.]+ ", result.stdout, re.M), row
+
+
+def test_empty_port_register_section_fails():
+    result = clock_report(case("clock_gated.def"), case("clock_gated.sdc"), MRE_PORT_EXCLUDE="*")
+    assert result.returncode == 1
+    assert "clock_report: FAIL, no port registers found" in result.stdout
+
+
+def test_design_without_root_gate_fails():
+    result = clock_report(case("clock_gated.def"), case("clock_gated.sdc"), MRE_ROOT_GATES="*.no_gate")
+    assert result.returncode == 1
+    assert "clock_report: FAIL, no root clock gate (*.no_gate)" in result.stdout

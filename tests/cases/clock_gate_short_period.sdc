@@ -1,0 +1,3 @@
+# Bad input of the clock report on clock_gated.def: a period shorter than the
+# path from the enable flop through its inverter to the root gate's enable
+create_clock -name clk -period 100 [get_ports clk]
