@@ -173,6 +173,8 @@ Scan
 
 Eight chains of near equal length are stitched by location after global placement. The APB domain's flops form the end of one chain behind a lockup latch. No chain ends on a synchronizer's first stage. The clock gates' test enables are tied to ``scan_en``.
 
+During shift, ``scan_en`` has the 4 ns input budget of the shift constraints, counted like every budget from the mean clock arrival at the port registers. After a rising edge of the tester clock it must keep its old value at least until that arrival, and it must be valid at most 4 ns after it. The layout gives the paths from ``scan_en`` two core cycles, so no rising edge of ``clk`` or ``apb_clk`` may reach the block within 2,222 ps after ``scan_en`` changes. A change inside the 4 ns budget keeps that at the 10 ns shift period, since the next edge is then more than 5 ns away. The scan shift simulation asserts this rule at every clock edge (Umangite-MRE checks, Scan shift).
+
 Floorplan
 ---------
 
@@ -501,6 +503,27 @@ The figures were measured with OpenROAD's timer on the final DEF and slow SPEF o
 The credits are the tightest core inputs. Besides their registers they feed, through three OR levels, the enable of a clock gate that synthesis inferred, and that gate sees the clock 131 ps before the reference register (both with OCV) and has a 49.7 ps setup check. Revision B's larger external delay on link 3 leaves those paths 94.2 ps. The ``scan_out`` path with the least slack starts at the APB register that ends its chain. It is bounded by the crossing's 1,111 ps rather than by the clock, carries eight hold buffers for shift mode, and has no function outside shift.
 
 Hold against the 0 ps minimum delays was met on every port group, at SS and FF on the base revision and at SS on revision B. The least margin was at FF, 8.3 ps on ``eg0_credit[11]`` and 8.9 ps on ``apb_paddr[14]``.
+
+Electrical limits
+-----------------
+
+Both modes set a maximum transition and a maximum fanout, which the layout's repair works to and sign-off judges at every corner. They are derived at SS, where slews are largest.
+
+================ ======== =====================================================================================
+Limit            Value    Derivation
+================ ======== =====================================================================================
+Data transition  160 ps   Half the top of the libraries' characterized input slew range (5 to 320 ps). The
+                          tables double their step at each point, so below 160 ps a lookup never falls in the
+                          widest interval, and the limit is 14% of the 1,111 ps period.
+Clock transition 85 ps    The 60 ps target for clock-pin slew at TT, times the smallest SS to TT slew ratio of
+                          the tree's buffers in the kit's tables (1.47, BUFx12 at 80 ps input slew and 5.8 fF),
+                          rounded down. A clock that meets 85 ps at SS is within 60 ps at TT.
+Fanout           32       An x1 output is characterized up to 46 fF. A sink pin is about 0.6 fF (INVx1 0.58 fF,
+                          BUFx2 0.51 fF) and brings about 0.8 fF of wire in this block, so 32 sinks load it to
+                          about 45 fF.
+================ ======== =====================================================================================
+
+The limits are ``set_max_transition 160``, ``set_max_transition -clock_path 85`` and ``set_max_fanout 32`` in the functional, shift and revision B constraints. The SS to TT ratio of the clock buffers runs from 1.47 to 1.60 over their tables. Their effect on the layout is given in the run record "Run 14: electrical limits".
 
 RTL freeze
 ----------

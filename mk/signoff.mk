@@ -14,8 +14,9 @@ ECO_NAMES = $(patsubst signoff/mre_%.toml,%,$(ECO_CONFIGS))
 # Whole sign-off
 # final builds every stage to the routed DEF and the GDS, views the hand-off
 # views. Each configuration runs alone, since one run takes most of the
-# machine. Our own checks run even when sign-off fails, and either failing
-# fails the target. The sign-off runs keep $(MAKE) off their line, so that
+# machine. Our own checks, revision B's with the equivalence of its netlist,
+# run even when sign-off or another check fails, and any failure fails the
+# target. The sign-off runs keep $(MAKE) off their line, so that
 # make -n prints them and does not start them.
 SIGNOFF_STATUS = build/signoff/make.status
 
@@ -27,7 +28,7 @@ signoff: final views $(addprefix eco-,$(ECO_NAMES))
 	  $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory checks $(if $(ECO_NAMES),eco-checks)
+	$(MAKE) -k --no-print-directory checks $(if $(ECO_NAMES),eco-checks eco-equiv)
 	exit $$(cat $(SIGNOFF_STATUS))
 
 # Quick groups for CI: no layout needed

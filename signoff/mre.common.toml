@@ -127,15 +127,17 @@ from = ["u_tables.ack_rdata", "u_tables.ack_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "held core answer, taken by the APB slave when the synchronized ack_toggle answers the access"
 
-# The scan chain that holds the APB flops ends on them, and the functional SDC
-# times every scan_out against clk. The path is bounded by the apb_clk to clk
-# set_max_delay, and nothing reads scan_out outside shift.
+# The scan chain that holds the APB flops ends on them, and both SDCs time
+# every scan_out against clk. In functional mode the path is bounded by the
+# apb_clk to clk set_max_delay, and nothing reads scan_out outside shift. In
+# shift mode both clocks come from the tester's one source and are timed
+# together.
 [[crossing]]
 scheme = "other"
 from = ["u_apb.*"]
 to = ["scan_out"]
-modes = ["func"]
-reason = "scan output of the chain that ends on APB flops, with no function outside shift"
+modes = ["func", "shift"]
+reason = "scan output of the chain that ends on APB flops: no function outside shift, and one clock source during shift"
 
 # Resets
 # The port gates are cleared by the raw resets, so that req_ready, the egress
@@ -157,11 +159,8 @@ reason = "both resets assert asynchronously and release through mre_reset_sync"
 modes = ["func"]
 
 # Scan shift
-# Both clocks come from the tester's one source during shift, and the SDC
-# times them together. The lockup latch, open while clk is low, hands the
-# last clk flop of the APB chain to its first apb_clk flop half a cycle late.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "scan path from the clk flops through the lockup latch into the apb_clk flops, timed together in shift"
+# The lockup latch, open while clk is low, hands the last clk flop of the
+# APB chain to its first apb_clk flop half a cycle late. With scan_en free in
+# shift mode the crossing check no longer follows scan paths, so no entry
+# names the latch. Shift mode's timing, with both clocks from one source, and
+# the scan shift simulation through every chain cover that path.
