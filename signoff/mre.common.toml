@@ -36,6 +36,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# Idle gating
+# The workload run again, with a monitor bound into every root clock gate
+# that fails on any edge in the idle phase. The main bench may not look
+# inside the design, so this check stands apart, and it counts for coverage
+# and mutants only.
+[[extra_bench]]
+top = "mre_tb"
+files = ["tb/mre_tb_if.sv", "tb/mre_tb_pkg.sv", "tb/mre_outcome.sv", "tb/mre_model.sv", "tb/mre_scoreboard.sv", "tb/mre_env.sv", "tb/mre_tests.sv", "tb/mre_tb.sv", "tb/mre_idle_gates.sv"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 # Power and IR drop
 # Power is taken over the workload's full-load phase, in which floods, random
 # floods and list walks arrive back to back. The whole run

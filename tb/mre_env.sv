@@ -186,11 +186,17 @@ package mre_env_pkg;
       end
     endtask
 
+    // APB-side monitor. PSLVERR is left alone outside the completing cycle, because the
+    // slave holds its last value there and APB3 only samples it together with PREADY.
     task apb_monitor();
       forever begin
         @(posedge vif.apb_pre);
-        if (judging && vif.apb_rst_n !== 1'b1 && vif.apb_pready !== 1'b0)
+        if (!judging) continue;
+        if (vif.apb_rst_n !== 1'b1 && vif.apb_pready !== 1'b0)
           bench_fail($sformatf("apb_pready is %b while apb_rst_n is low", vif.apb_pready));
+        if (vif.apb_pready !== 1'b0 && !(vif.apb_psel === 1'b1 && vif.apb_penable === 1'b1))
+          bench_fail($sformatf("apb_pready is %b outside an access phase (psel %b, penable %b, rst_n %b)",
+                               vif.apb_pready, vif.apb_psel, vif.apb_penable, vif.rst_n));
       end
     endtask
 

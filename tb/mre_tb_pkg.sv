@@ -81,6 +81,9 @@ package mre_tb_pkg;
     bit [95:0] data;
   } accept_t;
 
+  // High through the workload's idle phase, for monitors that are bound into the design
+  bit idle_phase = 1'b0;
+
   // Failure reporting
   function automatic void bench_fail(string msg);
     $display("BENCH FAIL %s (at %0.3f ns)", msg, $realtime);

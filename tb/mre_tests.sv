@@ -154,7 +154,9 @@ package mre_tests_pkg;
       wait_cycles(64);
       idle_start = $realtime;
       copies_before = sb.copies_total;
+      idle_phase = 1'b1;
       wait_cycles(3000);
+      idle_phase = 1'b0;
       idle_end = $realtime;
       if (sb.copies_total != copies_before) bench_fail("copies left during the idle phase");
 
