@@ -196,14 +196,14 @@ Core                               146.34 x 204.93 um = 29,989.5 um2, 51.8% used
 Die                                core and 2.16 um on each side, 150.66 x 209.25 um = 31,526 um2
 ================================== ===================================================================
 
-The script now writes this core whatever the netlist, and only records what the netlist at hand would give, so that resynthesis for a constraint or a repair can't move the floorplan.
+The script now writes this core whatever the netlist, and only records what the netlist at hand would give, so that resynthesis for a constraint or a repair can't move the floorplan. For Run 14's netlist, synthesized under the electrical limits, it records 5,282.3 um2 of standard cells (5,922.0 um2 with the 8,776 scan flops counted), which would give the same core at 51.96%.
 
 The node memory (``fakeram7_2048x39``) is 20.33 x 166.6 um, longer than the core is wide, so it can only stand north to south along the long side. It gets a strip of its own, centred on the core's height, with its pins along its whole west edge.
 
 Macros
 ~~~~~~
 
-The macros are placed in columns that follow the data flow from west to east. Requests enter on the west edge and pass between the flood banks to the resolver. The flood column and the group column face each other across the resolver, the walker loop runs from the resolver across the walker band to the node strip, and the quadrant band holds one queue file per quadrant near the east edge. The table is read from the final DEF of the layout of Run 13's scripts, and revision B has the same placement. DEF orientation ``FN`` is the flow's ``MY``, a mirror about the vertical axis.
+The macros are placed in columns that follow the data flow from west to east. Requests enter on the west edge and pass between the flood banks to the resolver. The flood column and the group column face each other across the resolver, the walker loop runs from the resolver across the walker band to the node strip, and the quadrant band holds one queue file per quadrant near the east edge. The table is read from Run 14's final DEF, and revision B has the same placement. DEF orientation ``FN`` is the flow's ``MY``, a mirror about the vertical axis.
 
 ========================================== ====================== ====== =========== ====== ====== ====== =========
 Instance                                   Macro                  Orient x from (um) y from x to   y to   Pins face
@@ -248,7 +248,7 @@ Every macro has a halo of 2 um on each side, which is a placement blockage, and 
 Pin sides
 ~~~~~~~~~
 
-Pins on the east and west edges are on M4 and those on the north and south edges on M5. Each group is spread evenly over its stretch of the edge, in bus order, and each pin is then snapped to a track, so neighbouring pins of a group stand at two spacings one track (48 nm) apart, for example 288 and 336 nm along the request bus. The spans below are between the first and last pin centres, from the final DEFs. Every position is listed in the pin positions page (Umangite-MRE pin positions).
+Pins on the east and west edges are on M4 and those on the north and south edges on M5. Each group is spread evenly over its stretch of the edge, in bus order, and each pin is then snapped to a track, so neighbouring pins of a group stand at two spacings one track (48 nm) apart, for example 288 and 336 nm along the request bus. The spans below are between the first and last pin centres, from Run 14's final DEFs. Every position is listed in the pin positions page (Umangite-MRE pin positions).
 
 ====================================== ============================================================== =========================
 Ports                                  Base revision                                                  Revision B
@@ -310,15 +310,17 @@ Feed points and IR drop
 
 The IR analysis feeds the grid at the M9 straps through an assumed flip-chip array, because the chip's bump map is not fixed. There are 20 pads of 16 um at a 43.2 um pitch both ways, VDD and VSS alternating in a checkerboard, and each lands on its own rail's strap of every second M9 pair. The integration notes state the array as a requirement on the chip (Umangite-MRE integration notes, Power).
 
-======================================== ========= ================== =================== =================================
-Grid                                     Run       Worst rail         Other rail          Worst point
-======================================== ========= ================== =================== =================================
-Run 10's grid                            12        VDD 15.9% (112 mV) VSS 3.97% (27.8 mV) isolation file, (54.4, 104.64) um
-register file grid, before the M8 change 12, trial VDD 4.58%          VSS within 3%       queue file 0
-register file grid, M8 at 10.8 um        13        2.53%              2.53% or less       not recorded
-======================================== ========= ================== =================== =================================
+======================================== ========= =================== =================== ========================================
+Grid                                     Run       Worst rail          Other rail          Worst point
+======================================== ========= =================== =================== ========================================
+Run 10's grid                            12        VDD 15.9% (112 mV)  VSS 3.97% (27.8 mV) isolation file, (54.4, 104.64) um
+register file grid, before the M8 change 12, trial VDD 4.58%           VSS within 3%       queue file 0
+register file grid, M8 at 10.8 um        13        2.53%               2.53% or less       not recorded
+register file grid, M8 at 10.8 um        14        VDD 2.53% (17.7 mV) VSS 1.94% (13.6 mV) VDD at queue file 0, (129.30, 183.26) um
+                                                                                           VSS at queue file 1, (129.30, 131.04) um
+======================================== ========= =================== =================== ========================================
 
-Run 13's record gives only the worse rail's figure. It does not say which rail that was or where the worst point lies, and no report of that run's IR analysis is kept in the build folder.
+Run 14's figures are from its sign-off's static analysis, with each rail fed at the 30 points of its 10 pads. Both worst points lie near the centre of a queue file, the furthest point of its grid from the core's M7 and M8 straps.
 
 Clock tree
 ----------
@@ -330,20 +332,20 @@ Root gates
 
 The nine root gates (ICGx2) and their enable flops are fixed in the three rows nearest the die centre, three pairs to a row, each flop right beside its gate (x 71.6 to 79.0 um, in the rows at y 104.22, 104.49 and 104.76 um). The top tree takes the gates' clock pins as sinks along with the ungated registers, and each gate drives a tree of its own.
 
-A root gate sits a few buffers below the port, while its enable flop is a leaf of the tree. At SS the walker gate sees the edge at 130.4 ps (early, with OCV) and its enable flop at 423.0 ps (late), so the enable must settle almost 300 ps earlier in the cycle than a register input would. With the flop beside the gate and a single inverter between them the path takes 120 ps. The gates' test enables come from ``scan_en``, which the layout's constraints give two core cycles for the same reason (Run 05). Sign-off holds ``scan_en`` at 0 in the functional mode and times it under its 4 ns budget in shift mode.
+A root gate sits two buffers below the port, while its enable flop is a leaf of the tree. At SS the tables gate, which has the least slack of the nine, sees the edge at 102.7 ps (early, with OCV) and its enable flop at 461.0 ps (late), so the enable must settle almost 360 ps earlier in the cycle than a register input would. With the flop 1.2 um from the gate and a single inverter between them the path takes 105.0 ps, and the gate's setup check another 68.5 ps. The gates' test enables come from ``scan_en``, which the layout's constraints give two core cycles for the same reason (Run 05). Sign-off holds ``scan_en`` at 0 in the functional mode and times it under its 4 ns budget in shift mode.
 
-============================= ====================== ===========================
-Gate                          Clocks                 Enable setup slack, SS (ps)
-============================= ====================== ===========================
-``u_resolver_gate``           resolver and its banks 631.0
-``u_expander_gate``           expander               637.0
-``u_walker_gate``             walker and node memory 616.5
-``g_quad_gate[0]`` to ``[3]`` quadrants 0 to 3       645.0, 668.6, 670.4, 652.8
-``u_release_gate``            release unit           628.1
-``u_tables_gate``             table engine           619.0
-============================= ====================== ===========================
+============================= ====================== =========================== ===========================
+Gate                          Clocks                 Enable setup slack, SS (ps) Enable setup slack, FF (ps)
+============================= ====================== =========================== ===========================
+``u_resolver_gate``           resolver and its banks 604.5                       846.1
+``u_expander_gate``           expander               627.5                       857.8
+``u_walker_gate``             walker and node memory 588.7                       837.9
+``g_quad_gate[0]`` to ``[3]`` quadrants 0 to 3       675.7, 676.2, 649.2, 648.6  883.1, 883.4, 868.8, 869.3
+``u_release_gate``            release unit           626.0                       856.8
+``u_tables_gate``             table engine           558.4                       821.3
+============================= ====================== =========================== ===========================
 
-The slacks were measured on the layout of Run 13's scripts, with the final DEF, the slow SPEF and the functional constraints.
+The slacks are from the clock report of Run 14 (``make clock-report`` on the final DEF, with each corner's SPEF and the functional constraints). The budget script gives the same figures at both corners.
 
 Macro clock pins
 ~~~~~~~~~~~~~~~~
@@ -353,28 +355,32 @@ The 14 macros have 19 clock pins, one on each SRAM and a read and a write clock 
 Aims and figures
 ~~~~~~~~~~~~~~~~
 
-The tree builder's skew bound is 40 ps (3.6% of the period) and its slew aim 60 ps at SS, which keeps the clock pins well under sign-off's limit of 60 ps at TT. The bound applies while the tree is built. The macro buffers, repair and routing come afterwards, and nothing holds the routed tree to it. No insertion delay is aimed for, since every port budget counts from the mean arrival at the port registers. The mean is taken midway between the early and late arrival, as the constraints' ``at_mean_arrival`` takes it.
+The tree builder's skew bound is 40 ps (3.6% of the period) and its slew aim 60 ps at SS, which keeps the clock pins well under sign-off's limit of 60 ps at TT. The bound applies while the tree is built. The macro buffers, repair and routing come afterwards, and nothing holds the routed tree to it. In Run 14 the builder's own estimate was 21.8 ps before the macro buffers were added (run record "Run 14: electrical limits"). No insertion delay is aimed for, since every port budget counts from the mean arrival at the port registers. The mean is taken midway between the early and late arrival, as the constraints' ``at_mean_arrival`` takes it.
 
-================================================ ========================================= ============ ==========================
-Figure                                           Limit                                     Measured     Source
-================================================ ========================================= ============ ==========================
-Clock pin slew, TT                               60 ps                                     40.6 ps      Run 13, sign-off
-Clock transition, SS                             85 ps (the constraints, set after Run 13) not measured
-Clock skew                                       report only                               54.1 ps      Run 13, sign-off
-Port register skew, SS                           55.5 ps (5% of the period)                11.4 ps      Run 13, sign-off
-Mean arrival of ``clk`` at the registers, SS     none                                      405.8 ps     layout of Run 13's scripts
-Mean arrival of ``clk`` at the registers, FF     none                                      213.1 ps     layout of Run 13's scripts
-Mean arrival of ``apb_clk`` at the registers, SS none                                      138.4 ps     layout of Run 13's scripts
-================================================ ========================================= ============ ==========================
+================================================ =========================== ================ ============================
+Figure                                           Limit                       Measured         Source
+================================================ =========================== ================ ============================
+Clock pin slew, TT                               60 ps                       38.2 ps          Run 14, sign-off
+Clock transition, SS                             85 ps (the constraints)     92.8 ps, not met Run 14, OpenROAD's timer
+Clock skew                                       report only                 72.5 ps          Run 14, sign-off
+Port register skew, SS                           55.55 ps (5% of the period) 25.8 ps          Run 14, sign-off
+Mean arrival of ``clk`` at the registers, SS     none                        428.7 ps         Run 14, budget script
+Mean arrival of ``clk`` at the registers, FF     none                        225.3 ps         Run 14, budget script
+Mean arrival of ``apb_clk`` at the registers, SS none                        151.3 ps         Run 14, budget script
+================================================ =========================== ================ ============================
+
+Sign-off's clock skew is the spread of all ``clk`` register sinks at SS, midway between early and late latency, from ``u_release.free[8]`` at 417.5 ps to ``u_resolver.queue[227]`` at 490.1 ps. The resolver's tree is the late one because it has five buffer levels below its root gate and its first net carries four of the macro clock buffers. The spread costs nothing that sign-off judges, since the port registers stay within 25.8 ps of their mean and Run 14 meets setup by 79.8 ps at SS and hold by 29.8 ps at SS and 8.7 ps at FF. Sign-off's port skew figure reads 59.1 ps only because it is the worst of both modes, and in shift mode every scan register counts as a port register, against a bar of 500 ps.
+
+The clock transition was not met on two pins, the inputs of the macro clock buffers of the group 0 bitmap and record banks (``clkbuf_macro_128842/A`` at 92.8 ps and ``clkbuf_macro_138843/A`` at 90.0 ps). Both sit on that same first net of the resolver's tree. The other 11,658 clock pins and clock buffer pins that were read are at 81.6 ps or less. The figure was read with OpenROAD's timer on the final DEF and slow SPEF with the functional constraints. In that session the timer held every pin, clock pins included, to the 160 ps data limit, so its slew report does not flag these two pins, and sign-off's slew items, which read against 160 ps, passed.
 
 Budgets
 -------
 
 Every port budget is an external delay counted from the mean clock arrival at the port registers (Umangite-MRE integration notes, Port timing). What is left inside the block is the period less the budget and the 35 ps setup uncertainty, for example 1,111 - 500 - 35 = 576 ps on the request bus. The block is timed at SS with 5% OCV (late delays x 1.05, early x 0.95, and the macros x 1.10 and x 0.90), so the time that a path uses holds its derated data delay, the setup or clock-gating check at its end, and the gap between the late clock at the reference register and the early clock at the capturing one. The used time is what is left less the measured slack.
 
-Take the request bus. Its worst path runs from ``req_valid`` through the input buffer, two hold buffers and three gates into ``u_req_in.ready_q``, which it reaches 258.5 ps after the external delay. The register's setup takes 34.0 ps. Its clock arrives at 374.4 ps (early), 61.1 ps before the reference register's at 435.5 ps (late), and about 40 ps of that gap is the OCV on the two clock paths. Together that is 353.6 ps, which leaves 222.4 ps.
+Take the request bus. Its worst path runs from ``req_valid`` through the input buffer, two hold buffers, three gates and two more hold buffers into ``u_req_in.ready_q``, which it reaches 303.7 ps after the external delay. The register's setup takes 32.6 ps. Its clock arrives at 401.1 ps (early), 59.7 ps before the reference register's at 460.8 ps (late), and about 43 ps of that gap is the OCV on the two clock paths. Together that is 396.0 ps, which leaves 180.0 ps.
 
-The figures were measured with OpenROAD's timer on the final DEF and slow SPEF of the layout of Run 13's scripts, with the functional constraints of those scripts, and revision B's rows on its own final layout with its own functional constraints. Shift mode was not measured on that layout.
+The figures were measured on Run 14 with OpenROAD's timer (``scripts/budgets.tcl``), on the final DEF and slow SPEF with the functional constraints. Revision B's rows come from its own final layout with its own functional constraints. The shift rows come from the shift constraints, in which every port has 4 ns and what is left is 10,000 - 4,000 - 35 = 5,965 ps.
 
 .. list-table::
    :header-rows: 1
@@ -392,117 +398,140 @@ The figures were measured with OpenROAD's timer on the final DEF and slow SPEF o
      - 500
      - 576
      - ``req_valid`` to ``u_req_in.ready_q``
-     - 222.4
-     - 353.6
+     - 180.0
+     - 396.0
    * - Request in, revision B
      - ``req_valid``, ``req_data``
      - 590
      - 486
      - ``req_valid`` to ``u_req_in.ready_q``
-     - 132.4
-     - 353.6
+     - 90.0
+     - 396.0
    * - Request ready
      - ``req_ready``
      - 500
      - 576
      - ``u_core_reset.port_open[0]`` to ``req_ready``
-     - 250.6
-     - 325.4
+     - 282.1
+     - 293.9
    * - Policer
      - ``pol_valid``, ``pol_data``
      - 445
      - 631
-     - ``pol_data[20]`` to ``u_storm.update[20]``
-     - 334.4
-     - 296.6
+     - ``pol_data[14]`` to ``u_storm.update[14]``
+     - 312.7
+     - 318.3
    * - Credits, links 0 to 2
      - ``eg0_credit`` to ``eg2_credit``
      - 445
      - 631
-     - ``eg0_credit[12]`` to a clock gate's enable (``clockgate$_205``)
-     - 175.8
-     - 455.2
+     - ``eg2_credit[12]`` to a clock gate's enable (``clockgate$_208``)
+     - 189.6
+     - 441.4
    * - Credits, link 3
      - ``eg3_credit``
      - 445
      - 631
      - ``eg3_credit[12]`` to ``clockgate$_207``
-     - 221.9
-     - 409.1
+     - 210.8
+     - 420.2
    * - Credits, link 3, revision B
      - ``eg3_credit``
      - 555
      - 521
      - ``eg3_credit[12]`` to ``clockgate$_207``
-     - 94.2
-     - 426.8
+     - 87.9
+     - 433.1
    * - Egress, links 0 to 2
      - ``egN_valid``, ``egN_data``
      - 445
      - 631
-     - ``g_quad[1].u_quadrant.eg_valid`` to ``eg1_valid``
-     - 345.8
-     - 285.2
+     - ``g_quad[1].u_quadrant.eg_data[4]`` to ``eg1_data[4]``
+     - 369.7
+     - 261.3
    * - Egress, link 3
      - ``eg3_valid``, ``eg3_data``
      - 445
      - 631
-     - ``g_quad[3].u_quadrant.eg_data[35]`` to ``eg3_data[35]``
-     - 320.9
-     - 310.1
+     - ``g_quad[3].u_quadrant.eg_data[30]`` to ``eg3_data[30]``
+     - 381.2
+     - 249.8
    * - Egress, link 3, revision B
      - ``eg3_valid``, ``eg3_data``
      - 555
      - 521
-     - ``g_quad[3].u_quadrant.eg_data[35]`` to ``eg3_data[35]``
-     - 211.1
-     - 309.9
+     - ``g_quad[3].u_quadrant.eg_data[30]`` to ``eg3_data[30]``
+     - 270.5
+     - 250.5
    * - Release
      - ``rel_valid``, ``rel_handle``, ``rel_count``
      - 500
      - 576
-     - ``u_release.rel_count[11]`` to ``rel_count[11]``
-     - 273.1
-     - 302.9
+     - ``u_release.rel_count[0]`` to ``rel_count[0]``
+     - 312.4
+     - 263.6
    * - Scan in
      - ``scan_in``
      - 500
      - 576
-     - ``scan_in[5]`` to ``g_quad[3].u_quadrant.head[55]`` (SI)
-     - 268.5
-     - 307.5
+     - ``scan_in[7]`` to ``g_quad[3].u_quadrant.head[19]`` (SI)
+     - 217.7
+     - 358.3
    * - Scan out, core chains
      - ``scan_out``
      - 500
      - 576
-     - ``g_quad[2].u_quadrant.credit[0]`` to ``scan_out[7]``
-     - 336.5
-     - 239.5
+     - ``u_lag.lag_map[63]`` to ``scan_out[3]``
+     - 314.9
+     - 261.1
    * - Scan out, chain ending in the APB domain
      - ``scan_out``
      - 500 within the 1,111 ps crossing bound
      - 611
-     - ``u_apb.held_wdata[30]`` to ``scan_out[2]``
-     - 91.3
-     - 519.7
+     - ``u_apb.held_addr[3]`` to ``scan_out[2]``
+     - 98.6
+     - 512.4
    * - APB in (10 ns)
      - ``apb_psel`` and the other inputs
      - 4,000
      - 5,965
      - ``apb_psel`` to an APB clock gate's enable (``clockgate$_3``)
-     - 5,677.5
-     - 287.5
+     - 5,695.8
+     - 269.2
    * - APB out (10 ns)
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - 4,000
      - 5,965
-     - ``u_apb.apb_pready`` to ``apb_pready``
-     - 5,749.5
-     - 215.5
+     - ``u_apb_reset.port_open`` to ``apb_pready``
+     - 5,765.1
+     - 199.9
+   * - Scan enable, shift
+     - ``scan_en``
+     - 4,000
+     - 5,965
+     - ``scan_en`` to an APB clock gate's test enable (``clockgate$_3``)
+     - 5,273.7
+     - 691.3
+   * - Scan in, shift
+     - ``scan_in``
+     - 4,000
+     - 5,965
+     - ``scan_in[7]`` to ``g_quad[3].u_quadrant.head[19]`` (SI)
+     - 5,606.7
+     - 358.3
+   * - Scan out, shift
+     - ``scan_out``
+     - 4,000
+     - 5,965
+     - ``u_lag.lag_map[63]`` to ``scan_out[3]``
+     - 5,703.9
+     - 261.1
 
-The credits are the tightest core inputs. Besides their registers they feed, through three OR levels, the enable of a clock gate that synthesis inferred, and that gate sees the clock 131 ps before the reference register (both with OCV) and has a 49.7 ps setup check. Revision B's larger external delay on link 3 leaves those paths 94.2 ps. The ``scan_out`` path with the least slack starts at the APB register that ends its chain. It is bounded by the crossing's 1,111 ps rather than by the clock, carries eight hold buffers for shift mode, and has no function outside shift.
+The request bus and the credits are the tightest core inputs. Besides their registers the credits feed, through three OR levels, the enable of a clock gate that synthesis inferred, and that gate sees the clock 127.1 ps before the reference register (both with OCV) and has a 49.9 ps setup check. Revision B's larger external delays leave 90.0 ps on the request bus and 87.9 ps on link 3's credits. The ``scan_out`` path with the least slack starts at the APB register that ends its chain. It is bounded by the crossing's 1,111 ps rather than by the clock, carries five hold buffers for shift mode, and has no function outside shift.
 
-Hold against the 0 ps minimum delays was met on every port group, at SS and FF on the base revision and at SS on revision B. The least margin was at FF, 8.3 ps on ``eg0_credit[11]`` and 8.9 ps on ``apb_paddr[14]``.
+In shift mode the worst ``scan_en`` path ends at the test enable of an APB clock gate. Both clocks come from one source there, and the gate sees ``apb_clk`` 379.1 ps before the ``clk`` reference register, because the APB tree is short. That gap, 240.8 ps of data and a 71.3 ps check make up the 691.3 ps used. Every other group has at least 5,523.6 ps in shift mode (``eg2_credit[12]``), and revision B's shift figures differ from the base revision's by at most 0.2 ps except on link 3, whose credits keep 5,531.9 ps.
+
+Hold against the 0 ps minimum delays was met on every port group, at SS and FF, in both modes and on both revisions. The least margin was at FF, 8.6 ps on ``apb_pwdata[30]``, then 16.1 ps on ``scan_in[6]`` and 18.0 ps on ``eg0_credit[15]``. At SS the least was 29.9 ps, also on ``apb_pwdata[30]``, and ``scan_en`` kept at least 212.7 ps at FF.
 
 Electrical limits
 -----------------
@@ -524,6 +553,18 @@ Fanout           32       An x1 output is characterized up to 46 fF. A sink pin 
 ================ ======== =====================================================================================
 
 The limits are ``set_max_transition 160``, ``set_max_transition -clock_path 85`` and ``set_max_fanout 32`` in the functional, shift and revision B constraints. The SS to TT ratio of the clock buffers runs from 1.47 to 1.60 over their tables. Their effect on the layout is given in the run record "Run 14: electrical limits".
+
+Sign-off's electrical check passed all 19 items on both revisions of Run 14, in both modes at SS, TT and FF. The worst pins at SS were:
+
+================ ======================= ========== =============================
+Limit            Value                   Worst, SS  Pin
+================ ======================= ========== =============================
+Data transition  160 ps                  139.5 ps   ``rebuffer7474/A``
+Fanout           32                      32         ``clkbuf_leaf_17__09596_/Y``
+Output load      23.04 fF (Liberty)      6.9 fF     ``_44679_/Y``
+================ ======================= ========== =============================
+
+The clock transition was read apart from sign-off and is not met on two pins (Clock tree, Aims and figures).
 
 RTL freeze
 ----------

@@ -10,16 +10,41 @@ mre,bench_node_rate,1
 mre,bench_node_rate_blocked,0.9804
 mre,bench_request_rate,1.0002
 mre,bench_request_rate_blocked,1.0002
-mre,cell_area_um2,6560.52
+mre,cell_area_um2,7110.07
 mre,core_area_um2,29989.5
 mre,die_area_um2,31525.6
 mre,excepted_endpoints,194
-mre,exceptions,9
-mre,hold_slack_ns,0.00366
+mre,exceptions,8
+mre,hold_slack_ns,0.008673
 mre,max_delays_ns,1.111
 mre,period_ns,1.111
-mre,power_mw,77.4635
-mre,setup_slack_ns,0.07536
-mre,synth_cells,34119
-mre,timed_endpoints,39031
-mre,wire_length_um,355977
+mre,power_mw,77.7235
+mre,setup_slack_ns,0.079758
+mre,synth_cells,34785
+mre,timed_endpoints,48282
+mre,wire_length_um,380336
+mre-revb,bench_copy_rate,2.0001
+mre-revb,bench_copy_rate_random,1.9998
+mre-revb,bench_first_copy_latency,9
+mre-revb,bench_idle_end_ns,90077
+mre-revb,bench_idle_start_ns,86744
+mre-revb,bench_load_end_ns,24594.7
+mre-revb,bench_load_start_ns,19083
+mre-revb,bench_node_rate,1
+mre-revb,bench_node_rate_blocked,0.9804
+mre-revb,bench_request_rate,1.0002
+mre-revb,bench_request_rate_blocked,1.0002
+mre-revb,cell_area_um2,7110.07
+mre-revb,core_area_um2,29989.5
+mre-revb,die_area_um2,31525.6
+mre-revb,eco_changed_pct,0
+mre-revb,excepted_endpoints,194
+mre-revb,exceptions,8
+mre-revb,hold_slack_ns,0.008673
+mre-revb,max_delays_ns,1.111
+mre-revb,period_ns,1.111
+mre-revb,power_mw,77.724
+mre-revb,setup_slack_ns,0.079758
+mre-revb,synth_cells,34785
+mre-revb,timed_endpoints,48282
+mre-revb,wire_length_um,380544
