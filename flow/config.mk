@@ -90,6 +90,10 @@ export POST_CTS_TCL = $(MRE_ROOT)/flow/post_cts.tcl
 export MRE_MACRO_CLOCK_PINS = ^[rw]?clk$$
 # A macro clock pin is 25 fF.
 export MRE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+# A macro buffer farther than this from the driver of its net gets a
+# repeater halfway, in um.
+export MRE_MACRO_CLOCK_REACH = 45
+export MRE_MACRO_CLOCK_REPEATER = BUFx12_ASAP7_75t_R
 export MRE_FLOW_SDC = $(MRE_ROOT)/flow/flow.sdc
 # Timing is repaired in the hook, once the constraints see the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

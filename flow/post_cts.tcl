@@ -40,6 +40,14 @@ proc feeding_net { net } {
   return $net
 }
 
+# The buffer that insert_buffer made, whose name gets a number appended
+proc driver_name { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return [[$iterm getInst] getName] }
+  }
+  error "no driver on [$net getName]"
+}
+
 proc driver_location { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -86,6 +94,25 @@ foreach pair $macro_clock_pins {
     -location [list [expr { $x / double($dbu) }] [expr { $pin_y / double($dbu) }]] -buffer_name $name -net_name "clknet_macro_$count"
   puts [format "Clock tree: %s/%s buffered from %s, beside leaf %s %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
     [$feed getName] [$best getName] [expr { max($best_distance, 0) / double($dbu) }]]
+  set source [driver_location $feed]
+  if { [llength $source] } {
+    set reach [expr { (abs([lindex $source 0] - $x) + abs([lindex $source 1] - $pin_y)) / double($dbu) }]
+    if { $reach > $::env(MRE_MACRO_CLOCK_REACH) } {
+      lappend repeats [list [driver_name [$iterm getNet]] [expr { ([lindex $source 0] + $x) / 2.0 / $dbu }] [expr { ([lindex $source 1] + $pin_y) / 2.0 / $dbu }] $reach]
+    }
+  }
+  incr count
+}
+
+# A macro buffer far from the driver of its net sees a slow edge at the end
+# of the long wire: 90 um from a BUFx12 gave 93 ps at SS, over the clock
+# transition limit. Those wires get a repeater halfway.
+set count 0
+foreach repeat [expr { [info exists repeats] ? $repeats : {} }] {
+  lassign $repeat name x y reach
+  insert_buffer -buffer_cell $::env(MRE_MACRO_CLOCK_REPEATER) -load_pins [get_pins $name/A] -location [list $x $y] \
+    -buffer_name "clkbuf_macro_repeat_$count" -net_name "clknet_macro_repeat_$count"
+  puts [format "Clock tree: %s fed through clkbuf_macro_repeat_%d, %.1f um from its net's driver" $name $count $reach]
   incr count
 }
 
