@@ -20,8 +20,9 @@ Make target        Script                         What it measures              
 ``idle-power``     ``scripts/idle_power``         Standard-cell power in the workload's idle phase as a At most 15% (the specification's idle power
                                                   share of its full-load phase                          limit)
 ``clock-report``   ``scripts/clock_report.tcl``   Setup slack at each root gate's enable, insertion     Every root gate's enable slack zero or better;
-                                                  delay and skew of each clock, each root gate's        every section found; the rest is reported
-                                                  subtree, the port registers and the macros
+                                                  delay and skew of each clock, each root gate's        every clock-net pin within the clock
+                                                  subtree, the port registers and the macros, and       transition limit; every section found; the
+                                                  the slew on every clock-net pin                       rest is reported
 ================== ============================== ===================================================== =============================================
 
 ``make checks`` runs all six on the final design, as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
@@ -87,7 +88,9 @@ The root clock gates are the gates that the clock reaches with every gate's own 
 
 Arrivals are the nominal late rising arrivals at the clock pins. For each clock the report gives the registers, the port registers and the macro clock pins as separate groups, and then one group for each root gate's subtree, with its registers and macros. The port registers are the first registers behind each input and ahead of each output, found through up to ten cells of port and hold buffers, with the clock, reset and scan ports left out. For each group the report gives the count, the earliest, mean and latest arrival (the insertion delay) and their spread (the skew), with the pins of the earliest and latest arrival.
 
-The report fails when a root gate's enable slack is negative or has no setup check, when no root gate is found or one is not on the first level, when a clock has no tree or reaches no register, and when the port register, macro or subtree section is empty. Every reason is printed before it exits.
+The timer does not hold clock pins to ``set_max_transition -clock_path``, so the report reads that limit from the constraints' text and checks the slew of every pin on the nets that the DEF marks as clock nets against it, drivers and macro clock pins included.
+
+The report fails when a root gate's enable slack is negative or has no setup check, when a clock-net pin is over the clock transition limit or the constraints set none, when no root gate is found or one is not on the first level, when a clock has no tree or reaches no register, and when the port register, macro or subtree section is empty. Every reason is printed before it exits.
 
 Bad inputs
 ----------
@@ -111,4 +114,6 @@ mended short chain                                        core cycles that the l
 ``clock_no_tree.sdc``
 ``clock_gated.def`` with            ``clock_report.tcl``  A gated tree at a 100 ps period: the root gate's enable misses
 ``clock_gate_short_period.sdc``                           setup (the same DEF with ``clock_gated.sdc`` at 1,111 ps passes)
+``clock_gated.def`` with            ``clock_report.tcl``  A clock transition limit of 1 ps, which no clock edge meets, and
+``clock_gated_slow_edge.sdc``                             constraints that set no clock transition limit at all
 =================================== ===================== ================================================================

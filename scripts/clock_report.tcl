@@ -263,6 +263,42 @@ foreach cell $root_gates {
   summary $name $below
 }
 
+# Clock transitions
+# The timer does not hold clock pins to set_max_transition -clock_path, so
+# the limit is read from the constraints' text and checked here on every pin
+# of the nets that the DEF marks as clock nets.
+set limit ""
+set sdc_text [read [set stream [open $::env(MRE_SDC)]]]
+close $stream
+regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $sdc_text -> limit
+puts ""
+if { $limit eq "" } {
+  finding "the constraints set no clock transition limit (set_max_transition -clock_path)"
+} else {
+  set worst 0.0
+  set worst_pin ""
+  set checked 0
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } { continue }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { $pin eq "" } { continue }
+      set slew [get_property $pin slew_max]
+      incr checked
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if { $slew > $limit } { lappend over [format "%s %.1f" [get_full_name $pin] $slew] }
+    }
+  }
+  puts [format "Clock transitions: %d clock-net pins, worst %.1f at %s, limit %s" $checked $worst $worst_pin $limit]
+  if { $checked == 0 } { finding "the DEF marks no clock net" }
+  foreach entry [lrange $over 0 9] { puts "  over the limit: $entry" }
+  if { [llength $over] } { finding "[llength $over] clock-net pins over the clock transition limit of $limit" }
+}
+
 puts ""
 foreach message $failures {
   puts "clock_report: FAIL, $message"

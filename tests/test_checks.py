@@ -193,6 +193,20 @@ def test_gated_tree_passes():
         assert re.search(rf"^{re.escape(row)} +{count} +[0-9.]+ ", result.stdout, re.M), row
 
 
+def test_slow_clock_edge_fails():
+    result = clock_report(case("clock_gated.def"), case("clock_gated_slow_edge.sdc"))
+    assert result.returncode == 1
+    assert re.search(r"clock_report: FAIL, \d+ clock-net pins over the clock transition limit of 1", result.stdout)
+
+
+def test_missing_clock_transition_limit_fails(tmp_path):
+    constraints = tmp_path / "no_limit.sdc"
+    constraints.write_text("create_clock -name clk -period 1111 [get_ports clk]\n")
+    result = clock_report(case("clock_gated.def"), str(constraints))
+    assert result.returncode == 1
+    assert "the constraints set no clock transition limit" in result.stdout
+
+
 def test_empty_port_register_section_fails():
     result = clock_report(case("clock_gated.def"), case("clock_gated.sdc"), MRE_PORT_EXCLUDE="*")
     assert result.returncode == 1
