@@ -72,7 +72,7 @@ Pad row y (um) Column x 7.96 Column x 51.16 Column x 94.36 Column x 137.56
 
 The points follow the M9 pitch, so they move with the grid. A chip plan with fewer pads or pads elsewhere needs the block's drop analysed again on its own points.
 
-The 3% covers the drop inside the block, from the feed points on the M9 straps down to the cells. The analysis uses a 0.7 V supply, so the limit is 21 mV. Run 14 measured 2.53% (17.7 mV) on VDD and 1.94% (13.6 mV) on VSS, both near the centre of a queue file, and the worse rail leaves 0.47% (3.3 mV) of the block's limit unused. The drop in the bumps, the package and the chip's own grid comes on top of the block's. A chip that allows a total drop of D from its supply to the cells therefore has D less 3% for its own share if it plans against the block's limit, or D less 2.53% against the present figure.
+The 3% covers the drop inside the block, from the feed points on the M9 straps down to the cells. The analysis uses a 0.7 V supply, so the limit is 21 mV. Run 15 measured 2.53% (17.7 mV) on VDD and 1.94% (13.6 mV) on VSS, both near the centre of a queue file, and the worse rail leaves 0.47% (3.3 mV) of the block's limit unused. The drop in the bumps, the package and the chip's own grid comes on top of the block's. A chip that allows a total drop of D from its supply to the cells therefore has D less 3% for its own share if it plans against the block's limit, or D less 2.53% against the present figure.
 
 Scan
 ----
@@ -100,6 +100,6 @@ File              Contents
 
 The kit has one set of extraction rules, so the two SPEF files differ only in rounding, and the corner comes from the cell libraries. Each timing model is written in a session of its own, with that corner's libraries and SPEF and the functional constraints without their ``set_driving_cell`` lines, which the model would otherwise count into every arc. There is no model of shift mode. Paths through the memories rest on the macros' typical-only timing views, derated by 10% in the constraints, so their timing in the models is an estimate.
 
-Both SDC files source sign-off's SDC script ``/opt/signoff/sdc.tcl`` for its procedure ``at_mean_arrival``. That procedure references each port budget to the mean clock arrival at the port registers. Once the tree is built it returns ``-clock clk`` (or ``apb_clk``) with ``-reference_pin`` naming the register clock pin nearest the mean at every corner, and before the tree it returns ``-clock`` alone. A tool that reads the files needs that script, or the words ``-clock clk -reference_pin PIN`` written in with the pin that it picks. On Run 14, in a session at SS, it picks ``u_storm.tbl_rdata[13]$_SDFF_PP0_/CLK`` for ``clk`` and ``u_apb.held_wdata[22]$_DFFE_PP_/CLK`` for ``apb_clk``, and in a session at FF ``u_release.handle[123]$_DFFE_PP_/CLK`` and ``u_apb.held_wdata[4]$_DFFE_PP_/CLK``. Revision B gives the same picks. Any change to the layout can move them.
+Both SDC files source sign-off's SDC script ``/opt/signoff/sdc.tcl`` for its procedure ``at_mean_arrival``. That procedure references each port budget to the mean clock arrival at the port registers. Once the tree is built it returns ``-clock clk`` (or ``apb_clk``) with ``-reference_pin`` naming the register clock pin nearest the mean at every corner, and before the tree it returns ``-clock`` alone. A tool that reads the files needs that script, or the words ``-clock clk -reference_pin PIN`` written in with the pin that it picks. On Run 15, in a session at SS, it picks ``u_release.kept[111]$_DFFE_PP_/CLK`` for ``clk`` and ``u_apb.held_wdata[19]$_DFFE_PP_/CLK`` for ``apb_clk``, and in a session at FF ``u_release.handle[46]$_DFFE_PP_/CLK`` and ``u_apb.held_wdata[19]$_DFFE_PP_/CLK``. Revision B gives the same picks, except ``u_release.handle[40]$_DFFE_PP_/CLK`` for ``clk`` at FF. Any change to the layout can move them.
 
 The abstract is the block's outline, 150.66 x 209.25 um, with the 532 signal pins and the ``VDD`` and ``VSS`` straps on M8 and M9 as supply pins. Its obstructions cover the whole outline on every metal layer from M1 to M9, and on the four threshold-voltage layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``). A router that reads it will therefore keep every top-level wire off the block, on M8 and M9 too, and reach the straps only as pins.

@@ -203,7 +203,7 @@ The node memory (``fakeram7_2048x39``) is 20.33 x 166.6 um, longer than the core
 Macros
 ~~~~~~
 
-The macros are placed in columns that follow the data flow from west to east. Requests enter on the west edge and pass between the flood banks to the resolver. The flood column and the group column face each other across the resolver, the walker loop runs from the resolver across the walker band to the node strip, and the quadrant band holds one queue file per quadrant near the east edge. The table is read from Run 14's final DEF, and revision B has the same placement. DEF orientation ``FN`` is the flow's ``MY``, a mirror about the vertical axis.
+The macros are placed in columns that follow the data flow from west to east. Requests enter on the west edge and pass between the flood banks to the resolver. The flood column and the group column face each other across the resolver, the walker loop runs from the resolver across the walker band to the node strip, and the quadrant band holds one queue file per quadrant near the east edge. The table is read from Run 15's final DEF, and revision B has the same placement. DEF orientation ``FN`` is the flow's ``MY``, a mirror about the vertical axis.
 
 ========================================== ====================== ====== =========== ====== ====== ====== =========
 Instance                                   Macro                  Orient x from (um) y from x to   y to   Pins face
@@ -248,7 +248,7 @@ Every macro has a halo of 2 um on each side, which is a placement blockage, and 
 Pin sides
 ~~~~~~~~~
 
-Pins on the east and west edges are on M4 and those on the north and south edges on M5. Each group is spread evenly over its stretch of the edge, in bus order, and each pin is then snapped to a track, so neighbouring pins of a group stand at two spacings one track (48 nm) apart, for example 288 and 336 nm along the request bus. The spans below are between the first and last pin centres, from Run 14's final DEFs. Every position is listed in the pin positions page (Umangite-MRE pin positions).
+Pins on the east and west edges are on M4 and those on the north and south edges on M5. Each group is spread evenly over its stretch of the edge, in bus order, and each pin is then snapped to a track, so neighbouring pins of a group stand at two spacings one track (48 nm) apart, for example 288 and 336 nm along the request bus. The spans below are between the first and last pin centres, from Run 15's final DEFs. Every position is listed in the pin positions page (Umangite-MRE pin positions).
 
 ====================================== ============================================================== =========================
 Ports                                  Base revision                                                  Revision B
@@ -318,9 +318,11 @@ register file grid, before the M8 change 12, trial VDD 4.58%           VSS withi
 register file grid, M8 at 10.8 um        13        2.53%               2.53% or less       not recorded
 register file grid, M8 at 10.8 um        14        VDD 2.53% (17.7 mV) VSS 1.94% (13.6 mV) VDD at queue file 0, (129.30, 183.26) um
                                                                                            VSS at queue file 1, (129.30, 131.04) um
+register file grid, M8 at 10.8 um        15        VDD 2.53% (17.7 mV) VSS 1.94% (13.6 mV) VDD at queue file 0, (129.30, 183.26) um
+                                                                                           VSS at queue file 1, (129.30, 131.04) um
 ======================================== ========= =================== =================== ========================================
 
-Run 14's figures are from its sign-off's static analysis, with each rail fed at the 30 points of its 10 pads. Both worst points lie near the centre of a queue file, the furthest point of its grid from the core's M7 and M8 straps.
+The figures of Runs 14 and 15 are from their sign-off's static analysis, with each rail fed at the 30 points of its 10 pads. Run 15 reads 2.5317% and 1.9413%, against 2.5311% and 1.9389% in Run 14. Both worst points lie near the centre of a queue file, the furthest point of its grid from the core's M7 and M8 straps.
 
 Clock tree
 ----------
@@ -332,55 +334,84 @@ Root gates
 
 The nine root gates (ICGx2) and their enable flops are fixed in the three rows nearest the die centre, three pairs to a row, each flop right beside its gate (x 71.6 to 79.0 um, in the rows at y 104.22, 104.49 and 104.76 um). The top tree takes the gates' clock pins as sinks along with the ungated registers, and each gate drives a tree of its own.
 
-A root gate sits two buffers below the port, while its enable flop is a leaf of the tree. At SS the tables gate, which has the least slack of the nine, sees the edge at 102.7 ps (early, with OCV) and its enable flop at 461.0 ps (late), so the enable must settle almost 360 ps earlier in the cycle than a register input would. With the flop 1.2 um from the gate and a single inverter between them the path takes 105.0 ps, and the gate's setup check another 68.5 ps. The gates' test enables come from ``scan_en``, which the layout's constraints give two core cycles for the same reason (Run 05). Sign-off holds ``scan_en`` at 0 in the functional mode and times it under its 4 ns budget in shift mode.
+A root gate sits two buffers below the port, while its enable flop is a leaf of the tree. At SS the tables gate, which has the least slack of the nine, sees the edge at 103.2 ps (early, with OCV) and its enable flop at 460.7 ps (late), so the enable must settle almost 360 ps earlier in the cycle than a register input would. With the flop 1.2 um from the gate and a single inverter between them the path takes 104.9 ps, and the gate's setup check another 68.4 ps. The gates' test enables come from ``scan_en``, which the layout's constraints give two core cycles for the same reason (Run 05). Sign-off holds ``scan_en`` at 0 in the functional mode and times it under its 4 ns budget in shift mode.
 
 ============================= ====================== =========================== ===========================
 Gate                          Clocks                 Enable setup slack, SS (ps) Enable setup slack, FF (ps)
 ============================= ====================== =========================== ===========================
-``u_resolver_gate``           resolver and its banks 604.5                       846.1
-``u_expander_gate``           expander               627.5                       857.8
-``u_walker_gate``             walker and node memory 588.7                       837.9
-``g_quad_gate[0]`` to ``[3]`` quadrants 0 to 3       675.7, 676.2, 649.2, 648.6  883.1, 883.4, 868.8, 869.3
-``u_release_gate``            release unit           626.0                       856.8
-``u_tables_gate``             table engine           558.4                       821.3
+``u_resolver_gate``           resolver and its banks 605.4                       846.5
+``u_expander_gate``           expander               628.4                       858.1
+``u_walker_gate``             walker and node memory 591.1                       838.9
+``g_quad_gate[0]`` to ``[3]`` quadrants 0 to 3       676.5, 677.2, 650.0, 648.8  883.4, 883.8, 869.1, 869.4
+``u_release_gate``            release unit           626.9                       857.1
+``u_tables_gate``             table engine           559.5                       821.7
 ============================= ====================== =========================== ===========================
 
-The slacks are from the clock report of Run 14 (``make clock-report`` on the final DEF, with each corner's SPEF and the functional constraints). The budget script gives the same figures at both corners.
+The slacks are from the clock report of Run 15 (``make clock-report`` on the final DEF, with each corner's SPEF and the functional constraints). The budget script gives the same figures at both corners.
 
 Macro clock pins
 ~~~~~~~~~~~~~~~~
 
-The 14 macros have 19 clock pins, one on each SRAM and a read and a write clock on each register file. A macro clock pin is 25 fF, as much as 50 register clock pins, and left on its net it gets a tree of its own from the tree builder, far earlier than the registers. The pins are therefore taken off their nets before the tree is built. Afterwards each gets a BUFx8 of its own, 2.5 um outside the macro edge nearest the pin and level with it, fed from the net one level above the leaf nearest the pin. The macro's clock then stays level with the registers around it, and no leaf carries a macro. In Run 09 this took the worst clock pin slew at TT from 120.2 to 37.5 ps and the port register skew at SS from 64.5 to 15.5 ps.
+The 14 macros have 19 clock pins, one on each SRAM and a read and a write clock on each register file. A macro clock pin is 25 fF, as much as 50 register clock pins, and left on its net it gets a tree of its own from the tree builder, far earlier than the registers. The pins are therefore taken off their nets before the tree is built. Afterwards each gets a BUFx8 of its own, 2.5 um outside the macro edge nearest the pin and level with it, fed from the net one level above the leaf nearest the pin. No leaf then carries a macro, and the macro's clock comes from the same level of the tree as the registers around it. In Run 09 this took the worst clock pin slew at TT from 120.2 to 37.5 ps and the port register skew at SS from 64.5 to 15.5 ps.
+
+The net one level above a leaf was built for registers, and its driver can stand far from the macro edge. At the end of such a wire the macro buffer sees a slow edge. In Run 14 the buffers of the group 0 bitmap and record banks hung on the first net of the resolver's tree, about 90 um from its driver, and their inputs were at 92.8 and 90.0 ps at SS, over the 85 ps clock limit. A macro buffer more than 45 um from its net's driver (measured along x and y) therefore gets a BUFx12 repeater halfway between the two (``flow/post_cts.tcl``). The clock tree stage's log has one line for each, with the words "fed through" and the distance. In Run 15 that is 11 of the 19 buffers:
+
+============================================== ===============================
+Macro clock pins fed through a repeater        Distance from the net's driver
+============================================== ===============================
+quadrant 1's queue file, ``wclk`` and ``rclk`` 75.8 and 76.0 um
+quadrant 2's queue file, ``wclk`` and ``rclk`` 102.8 and 103.0 um
+flood banks 0, 1 and 3                         88.2, 45.0 and 47.8 um
+group 0 bitmap and record banks                128.9 and 85.5 um
+group 1 bitmap bank                            53.9 um
+node memory                                    45.9 um
+============================================== ===============================
+
+With OpenROAD's timer on Run 15's final DEF and slow SPEF, the inputs of the group 0 bitmap and record buffers are now at 26.3 and 21.1 ps at SS, and no repeater input is above 61.9 ps. A repeater adds its own delay, so the macros do not all stay level with their registers (below).
 
 Aims and figures
 ~~~~~~~~~~~~~~~~
 
-The tree builder's skew bound is 40 ps (3.6% of the period) and its slew aim 60 ps at SS, which keeps the clock pins well under sign-off's limit of 60 ps at TT. The bound applies while the tree is built. The macro buffers, repair and routing come afterwards, and nothing holds the routed tree to it. In Run 14 the builder's own estimate was 21.8 ps before the macro buffers were added (run record "Run 14: electrical limits"). No insertion delay is aimed for, since every port budget counts from the mean arrival at the port registers. The mean is taken midway between the early and late arrival, as the constraints' ``at_mean_arrival`` takes it.
+The tree builder's skew bound is 40 ps (3.6% of the period) and its slew aim 60 ps at SS, which keeps the clock pins well under sign-off's limit of 60 ps at TT. The bound applies while the tree is built. The macro buffers, their repeaters, repair and routing come afterwards, and nothing holds the routed tree to it. In Run 15 the builder's own estimate was 21.8 ps before the macro buffers were added, as in Run 14. No insertion delay is aimed for, since every port budget counts from the mean arrival at the port registers. The mean is taken midway between the early and late arrival, as the constraints' ``at_mean_arrival`` takes it.
 
 ================================================ =========================== ================ ============================
 Figure                                           Limit                       Measured         Source
 ================================================ =========================== ================ ============================
-Clock pin slew, TT                               60 ps                       38.2 ps          Run 14, sign-off
-Clock transition, SS                             85 ps (the constraints)     92.8 ps, not met Run 14, OpenROAD's timer
-Clock skew                                       report only                 72.5 ps          Run 14, sign-off
-Port register skew, SS                           55.55 ps (5% of the period) 25.8 ps          Run 14, sign-off
-Mean arrival of ``clk`` at the registers, SS     none                        428.7 ps         Run 14, budget script
-Mean arrival of ``clk`` at the registers, FF     none                        225.3 ps         Run 14, budget script
-Mean arrival of ``apb_clk`` at the registers, SS none                        151.3 ps         Run 14, budget script
+Clock pin slew, TT                               60 ps                       38.5 ps          Run 15, sign-off
+Clock transition, SS                             85 ps (the constraints)     63.6 ps          Run 15, clock report
+Clock skew                                       report only                 44.8 ps          Run 15, sign-off
+Port register skew, SS                           55.55 ps (5% of the period) 19.6 ps          Run 15, sign-off
+Mean arrival of ``clk`` at the registers, SS     none                        427.4 ps         Run 15, budget script
+Mean arrival of ``clk`` at the registers, FF     none                        224.8 ps         Run 15, budget script
+Mean arrival of ``apb_clk`` at the registers, SS none                        151.5 ps         Run 15, budget script
 ================================================ =========================== ================ ============================
 
-Sign-off's clock skew is the spread of all ``clk`` register sinks at SS, midway between early and late latency, from ``u_release.free[8]`` at 417.5 ps to ``u_resolver.queue[227]`` at 490.1 ps. The resolver's tree is the late one because it has five buffer levels below its root gate and its first net carries four of the macro clock buffers. The spread costs nothing that sign-off judges, since the port registers stay within 25.8 ps of their mean and Run 14 meets setup by 79.8 ps at SS and hold by 29.8 ps at SS and 8.7 ps at FF. Sign-off's port skew figure reads 59.1 ps only because it is the worst of both modes, and in shift mode every scan register counts as a port register, against a bar of 500 ps.
+The clock report gives the insertion delay and skew of each group of sinks from nominal late arrivals, without the derates. Run 15's figures are:
 
-The clock transition was not met on two pins, the inputs of the macro clock buffers of the group 0 bitmap and record banks (``clkbuf_macro_128842/A`` at 92.8 ps and ``clkbuf_macro_138843/A`` at 90.0 ps). Both sit on that same first net of the resolver's tree. The other 11,658 clock pins and clock buffer pins that were read are at 81.6 ps or less. The figure was read with OpenROAD's timer on the final DEF and slow SPEF with the functional constraints. In that session the timer held every pin, clock pins included, to the 160 ps data limit, so its slew report does not flag these two pins, and sign-off's slew items, which read against 160 ps, passed.
+========================== ===== ========================== ======== ========================== ========
+Sinks                      Count Insertion delay, SS (ps)   Skew, SS Insertion delay, FF (ps)   Skew, FF
+========================== ===== ========================== ======== ========================== ========
+``clk`` registers          8,695 420.1 to 473.3, mean 438.2 53.2     217.2 to 243.3, mean 229.7 26.1
+``clk`` port registers     412   427.8 to 448.9, mean 437.8 21.1     222.8 to 239.2, mean 232.5 16.3
+``clk`` macros             14    378.7 to 544.1, mean 437.3 165.4    195.0 to 282.2, mean 229.2 87.2
+``apb_clk`` registers      93    149.8 to 159.8, mean 156.2 10.0     75.8 to 81.2, mean 79.7    5.4
+``apb_clk`` port registers 84    150.8 to 159.8, mean 156.6 9.0      77.0 to 81.2, mean 80.0    4.2
+========================== ===== ========================== ======== ========================== ========
+
+The macros spread furthest. Flood bank 0, whose buffer is fed through a repeater 88.2 um from its net's driver, is latest at 544.1 ps at SS, about 100 ps after the mean of the resolver's tree (445.5 ps). The group 1 bitmap bank is earliest at 378.7 ps. Sign-off's setup and hold checks include these arrivals.
+
+Sign-off's clock skew is the spread of all ``clk`` register sinks at SS, midway between early and late latency. It fell from 72.5 ps in Run 14 to 44.8 ps in Run 15. Sign-off does not name the sinks at its two ends. In the clock report the latest register is still ``u_resolver.queue[227]`` (473.3 ps), five buffers below the resolver's root gate, and the earliest is the lockup latch ``scan_lockup_2`` (420.1 ps). The repeaters are the only change to the layout flow since Run 14. The first net of the resolver's tree, which leads to that register, now ends at four repeaters halfway to the macro buffers that it reached in Run 14, so it carries about half the wire to them. The spread costs nothing that sign-off judges, since the port registers stay within 19.6 ps of their mean and Run 15 meets setup by 87.2 ps at SS and hold by 30.0 ps at SS and 8.8 ps at FF. Sign-off's port skew figure reads 32.2 ps only because it is the worst of both modes, and in shift mode every scan register counts as a port register, against a bar of 500 ps.
+
+The timer does not judge ``set_max_transition -clock_path``. It holds every pin, clock pins included, to the 160 ps data limit, so neither its slew report nor sign-off's electrical slew items, which read against 160 ps, can show a clock pin over 85 ps. The clock report checks the clock limit instead. It reads the limit from the constraints and the slew of every pin on the DEF's clock nets (Umangite-MRE checks, Clock report). On Run 15 it read 12,161 pins. The worst was 63.6 ps at SS, at ``clkbuf_3_3__f__09599_/A`` in quadrant 1's tree, and 47.9 ps at FF, so the limit is met.
 
 Budgets
 -------
 
 Every port budget is an external delay counted from the mean clock arrival at the port registers (Umangite-MRE integration notes, Port timing). What is left inside the block is the period less the budget and the 35 ps setup uncertainty, for example 1,111 - 500 - 35 = 576 ps on the request bus. The block is timed at SS with 5% OCV (late delays x 1.05, early x 0.95, and the macros x 1.10 and x 0.90), so the time that a path uses holds its derated data delay, the setup or clock-gating check at its end, and the gap between the late clock at the reference register and the early clock at the capturing one. The used time is what is left less the measured slack.
 
-Take the request bus. Its worst path runs from ``req_valid`` through the input buffer, two hold buffers, three gates and two more hold buffers into ``u_req_in.ready_q``, which it reaches 303.7 ps after the external delay. The register's setup takes 32.6 ps. Its clock arrives at 401.1 ps (early), 59.7 ps before the reference register's at 460.8 ps (late), and about 43 ps of that gap is the OCV on the two clock paths. Together that is 396.0 ps, which leaves 180.0 ps.
+Take the request bus. Its worst path runs from ``req_valid`` through the input buffer, two hold buffers, three gates and one more hold buffer into ``u_req_in.ready_q``, which it reaches 279.6 ps after the external delay. The register's setup takes 32.5 ps. Its clock arrives at 402.0 ps (early), 59.9 ps before the reference register's at 461.9 ps (late), and about 43 ps of that gap is the OCV on the two clock paths. Together that is 372.0 ps, which leaves 204.0 ps.
 
-The figures were measured on Run 14 with OpenROAD's timer (``scripts/budgets.tcl``), on the final DEF and slow SPEF with the functional constraints. Revision B's rows come from its own final layout with its own functional constraints. The shift rows come from the shift constraints, in which every port has 4 ns and what is left is 10,000 - 4,000 - 35 = 5,965 ps.
+The figures were measured on Run 15 with OpenROAD's timer (``scripts/budgets.tcl``), on the final DEF and slow SPEF with the functional constraints. Revision B's rows come from its own final layout with its own functional constraints. The shift rows come from the shift constraints, in which every port has 4 ns and what is left is 10,000 - 4,000 - 35 = 5,965 ps.
 
 .. list-table::
    :header-rows: 1
@@ -398,140 +429,140 @@ The figures were measured on Run 14 with OpenROAD's timer (``scripts/budgets.tcl
      - 500
      - 576
      - ``req_valid`` to ``u_req_in.ready_q``
-     - 180.0
-     - 396.0
+     - 204.0
+     - 372.0
    * - Request in, revision B
      - ``req_valid``, ``req_data``
      - 590
      - 486
      - ``req_valid`` to ``u_req_in.ready_q``
-     - 90.0
-     - 396.0
+     - 114.0
+     - 372.0
    * - Request ready
      - ``req_ready``
      - 500
      - 576
      - ``u_core_reset.port_open[0]`` to ``req_ready``
-     - 282.1
-     - 293.9
+     - 281.2
+     - 294.8
    * - Policer
      - ``pol_valid``, ``pol_data``
      - 445
      - 631
-     - ``pol_data[14]`` to ``u_storm.update[14]``
-     - 312.7
-     - 318.3
+     - ``pol_data[18]`` to ``u_storm.update[18]``
+     - 321.1
+     - 309.9
    * - Credits, links 0 to 2
      - ``eg0_credit`` to ``eg2_credit``
      - 445
      - 631
-     - ``eg2_credit[12]`` to a clock gate's enable (``clockgate$_208``)
-     - 189.6
-     - 441.4
+     - ``eg2_credit[11]`` to a clock gate's enable (``clockgate$_208``)
+     - 184.3
+     - 446.7
    * - Credits, link 3
      - ``eg3_credit``
      - 445
      - 631
      - ``eg3_credit[12]`` to ``clockgate$_207``
-     - 210.8
-     - 420.2
+     - 211.4
+     - 419.6
    * - Credits, link 3, revision B
      - ``eg3_credit``
      - 555
      - 521
      - ``eg3_credit[12]`` to ``clockgate$_207``
-     - 87.9
-     - 433.1
+     - 90.2
+     - 430.8
    * - Egress, links 0 to 2
      - ``egN_valid``, ``egN_data``
      - 445
      - 631
      - ``g_quad[1].u_quadrant.eg_data[4]`` to ``eg1_data[4]``
-     - 369.7
-     - 261.3
+     - 354.8
+     - 276.2
    * - Egress, link 3
      - ``eg3_valid``, ``eg3_data``
      - 445
      - 631
-     - ``g_quad[3].u_quadrant.eg_data[30]`` to ``eg3_data[30]``
-     - 381.2
-     - 249.8
+     - ``g_quad[3].u_quadrant.eg_valid`` to ``eg3_valid``
+     - 382.1
+     - 248.9
    * - Egress, link 3, revision B
      - ``eg3_valid``, ``eg3_data``
      - 555
      - 521
-     - ``g_quad[3].u_quadrant.eg_data[30]`` to ``eg3_data[30]``
-     - 270.5
-     - 250.5
+     - ``g_quad[3].u_quadrant.eg_valid`` to ``eg3_valid``
+     - 274.4
+     - 246.6
    * - Release
      - ``rel_valid``, ``rel_handle``, ``rel_count``
      - 500
      - 576
      - ``u_release.rel_count[0]`` to ``rel_count[0]``
-     - 312.4
-     - 263.6
+     - 322.3
+     - 253.7
    * - Scan in
      - ``scan_in``
      - 500
      - 576
      - ``scan_in[7]`` to ``g_quad[3].u_quadrant.head[19]`` (SI)
-     - 217.7
-     - 358.3
+     - 254.7
+     - 321.3
    * - Scan out, core chains
      - ``scan_out``
      - 500
      - 576
      - ``u_lag.lag_map[63]`` to ``scan_out[3]``
-     - 314.9
-     - 261.1
+     - 318.2
+     - 257.8
    * - Scan out, chain ending in the APB domain
      - ``scan_out``
      - 500 within the 1,111 ps crossing bound
      - 611
      - ``u_apb.held_addr[3]`` to ``scan_out[2]``
-     - 98.6
-     - 512.4
+     - 123.2
+     - 487.8
    * - APB in (10 ns)
      - ``apb_psel`` and the other inputs
      - 4,000
      - 5,965
      - ``apb_psel`` to an APB clock gate's enable (``clockgate$_3``)
-     - 5,695.8
-     - 269.2
+     - 5,695.6
+     - 269.4
    * - APB out (10 ns)
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - 4,000
      - 5,965
-     - ``u_apb_reset.port_open`` to ``apb_pready``
-     - 5,765.1
-     - 199.9
+     - ``u_apb.apb_pready`` to ``apb_pready``
+     - 5,763.6
+     - 201.4
    * - Scan enable, shift
      - ``scan_en``
      - 4,000
      - 5,965
      - ``scan_en`` to an APB clock gate's test enable (``clockgate$_3``)
-     - 5,273.7
-     - 691.3
+     - 5,313.6
+     - 651.4
    * - Scan in, shift
      - ``scan_in``
      - 4,000
      - 5,965
      - ``scan_in[7]`` to ``g_quad[3].u_quadrant.head[19]`` (SI)
-     - 5,606.7
-     - 358.3
+     - 5,643.7
+     - 321.3
    * - Scan out, shift
      - ``scan_out``
      - 4,000
      - 5,965
      - ``u_lag.lag_map[63]`` to ``scan_out[3]``
-     - 5,703.9
-     - 261.1
+     - 5,707.2
+     - 257.8
 
-The request bus and the credits are the tightest core inputs. Besides their registers the credits feed, through three OR levels, the enable of a clock gate that synthesis inferred, and that gate sees the clock 127.1 ps before the reference register (both with OCV) and has a 49.9 ps setup check. Revision B's larger external delays leave 90.0 ps on the request bus and 87.9 ps on link 3's credits. The ``scan_out`` path with the least slack starts at the APB register that ends its chain. It is bounded by the crossing's 1,111 ps rather than by the clock, carries five hold buffers for shift mode, and has no function outside shift.
+The request bus and the credits are the tightest core inputs. Besides their registers the credits feed, through three OR levels, the enable of a clock gate that synthesis inferred, and that gate sees the clock 128.3 ps before the reference register (both with OCV) and has a 50.0 ps setup check. Revision B's larger external delays leave 114.0 ps on the request bus and 90.2 ps on link 3's credits. The ``scan_out`` path with the least slack starts at the APB register that ends its chain. It is bounded by the crossing's 1,111 ps rather than by the clock, carries three hold buffers for shift mode, and has no function outside shift.
 
-In shift mode the worst ``scan_en`` path ends at the test enable of an APB clock gate. Both clocks come from one source there, and the gate sees ``apb_clk`` 379.1 ps before the ``clk`` reference register, because the APB tree is short. That gap, 240.8 ps of data and a 71.3 ps check make up the 691.3 ps used. Every other group has at least 5,523.6 ps in shift mode (``eg2_credit[12]``), and revision B's shift figures differ from the base revision's by at most 0.2 ps except on link 3, whose credits keep 5,531.9 ps.
+In shift mode the worst ``scan_en`` path ends at the test enable of an APB clock gate. Both clocks come from one source there, and the gate sees ``apb_clk`` 380.2 ps before the ``clk`` reference register, because the APB tree is short. That gap, 200.2 ps of data and a 71.0 ps check make up the 651.4 ps used. Every other group has at least 5,518.3 ps in shift mode (``eg2_credit[11]``), and revision B's shift figures differ from the base revision's by at most 0.2 ps except on link 3, whose credits keep 5,534.2 ps and whose outputs keep 5,718.4 ps.
 
-Hold against the 0 ps minimum delays was met on every port group, at SS and FF, in both modes and on both revisions. The least margin was at FF, 8.6 ps on ``apb_pwdata[30]``, then 16.1 ps on ``scan_in[6]`` and 18.0 ps on ``eg0_credit[15]``. At SS the least was 29.9 ps, also on ``apb_pwdata[30]``, and ``scan_en`` kept at least 212.7 ps at FF.
+Hold against the 0 ps minimum delays was met on every port group, at SS and FF, in both modes and on both revisions. The least margin was at FF, 8.6 ps on ``apb_pwdata[30]``, then 17.1 ps on ``scan_in[6]`` and 20.5 ps on ``eg3_credit[1]``. At SS the least was 30.0 ps, also on ``apb_pwdata[30]``, and ``scan_en`` kept at least 203.4 ps at FF.
 
 Electrical limits
 -----------------
@@ -554,17 +585,17 @@ Fanout           32       An x1 output is characterized up to 46 fF. A sink pin 
 
 The limits are ``set_max_transition 160``, ``set_max_transition -clock_path 85`` and ``set_max_fanout 32`` in the functional, shift and revision B constraints. The SS to TT ratio of the clock buffers runs from 1.47 to 1.60 over their tables. Their effect on the layout is given in the run record "Run 14: electrical limits".
 
-Sign-off's electrical check passed all 19 items on both revisions of Run 14, in both modes at SS, TT and FF. The worst pins at SS were:
+Sign-off's electrical check passed all 19 items on both revisions of Run 15, in both modes at SS, TT and FF. The worst pins at SS were the same on both revisions:
 
 ================ ======================= ========== =============================
 Limit            Value                   Worst, SS  Pin
 ================ ======================= ========== =============================
-Data transition  160 ps                  139.5 ps   ``rebuffer7474/A``
+Data transition  160 ps                  139.1 ps   ``rebuffer5785/A``
 Fanout           32                      32         ``clkbuf_leaf_17__09596_/Y``
-Output load      23.04 fF (Liberty)      6.9 fF     ``_44679_/Y``
+Output load      23.04 fF (Liberty)      6.8 fF     ``_44679_/Y``
 ================ ======================= ========== =============================
 
-The clock transition was read apart from sign-off and is not met on two pins (Clock tree, Aims and figures).
+Sign-off does not judge the clock transition. The clock report checks it, and on Run 15 every clock-net pin is within 85 ps (Clock tree, Aims and figures).
 
 RTL freeze
 ----------

@@ -21,7 +21,7 @@ Synthesized cells                   34,133               34,799
 Rebuffer cells of the setup repair  1,971                6,624
 Hold buffers                        3,232                4,139
 Clock buffers                       953                  1,187
-Standard cells before fill          45,922               52,017
+Standard cells before fill          45,908               52,003
 =================================== ==================== ==================
 
 A trial at 200 ps for data left 4,101 rebuffer cells and 2,992 hold buffers, and a trial without the fanout limit still gave 6,235 rebuffer cells, so the data transition limit sets most of the count. We kept 160 ps, because the derivation stands and the cost is area the core has: 56.4% of it is used at sign-off, against 54.6% in Run 13, and routing stays clean.

@@ -10,19 +10,19 @@ mre,bench_node_rate,1
 mre,bench_node_rate_blocked,0.9804
 mre,bench_request_rate,1.0002
 mre,bench_request_rate_blocked,1.0002
-mre,cell_area_um2,7110.07
+mre,cell_area_um2,7059.96
 mre,core_area_um2,29989.5
 mre,die_area_um2,31525.6
 mre,excepted_endpoints,194
 mre,exceptions,8
-mre,hold_slack_ns,0.008673
+mre,hold_slack_ns,0.008762
 mre,max_delays_ns,1.111
 mre,period_ns,1.111
-mre,power_mw,77.7235
-mre,setup_slack_ns,0.079758
+mre,power_mw,77.7911
+mre,setup_slack_ns,0.087195
 mre,synth_cells,34785
 mre,timed_endpoints,48282
-mre,wire_length_um,380336
+mre,wire_length_um,378424
 mre-revb,bench_copy_rate,2.0001
 mre-revb,bench_copy_rate_random,1.9998
 mre-revb,bench_first_copy_latency,9
@@ -34,17 +34,17 @@ mre-revb,bench_node_rate,1
 mre-revb,bench_node_rate_blocked,0.9804
 mre-revb,bench_request_rate,1.0002
 mre-revb,bench_request_rate_blocked,1.0002
-mre-revb,cell_area_um2,7110.07
+mre-revb,cell_area_um2,7059.96
 mre-revb,core_area_um2,29989.5
 mre-revb,die_area_um2,31525.6
 mre-revb,eco_changed_pct,0
 mre-revb,excepted_endpoints,194
 mre-revb,exceptions,8
-mre-revb,hold_slack_ns,0.008673
+mre-revb,hold_slack_ns,0.008762
 mre-revb,max_delays_ns,1.111
 mre-revb,period_ns,1.111
-mre-revb,power_mw,77.724
-mre-revb,setup_slack_ns,0.079758
+mre-revb,power_mw,77.7917
+mre-revb,setup_slack_ns,0.087215
 mre-revb,synth_cells,34785
 mre-revb,timed_endpoints,48282
-mre-revb,wire_length_um,380544
+mre-revb,wire_length_um,378630
