@@ -141,7 +141,7 @@ After a core reset the table engine takes no access until it has seen the synchr
 Size
 ----
 
-At ``WALKER_CONTEXTS`` = 8 the first synthesis gave 32,854 cells and placement 40,636 instances with taps (run record "Run 02: first synthesis and the size of the walker"). The plan's estimate of 48,000 placed instances assumed more logic than the units need. ``WALKER_CONTEXTS`` is therefore 12, the top of the accepted range, which gives 33,961 synthesized cells. The planned size is corrected to about 45,000 placed instances with the clock tree and repair buffers, to be confirmed by the routed layout.
+At ``WALKER_CONTEXTS`` = 8 the first synthesis gave 32,854 cells and placement 40,636 instances with taps (run record "Run 02: first synthesis and the size of the walker"). The plan's estimate of 48,000 placed instances assumed more logic than the units need. ``WALKER_CONTEXTS`` is therefore 12, the top of the accepted range, which gives 33,961 synthesized cells. The planned size was corrected to about 45,000 placed instances with the clock tree and repair buffers. The routed layout of Run 13 had 45,908 instances before fill, taps included. The electrical limits of Run 14 added about 6,000 repair buffers, and the routed layout of Run 15 has 51,348 instances before fill (5,019 of them taps), of which sign-off counts 46,329 placed cells. That is above the plan's 48,000, which the limits allow for, since they bound the size at twice the estimate.
 
 Memories
 --------

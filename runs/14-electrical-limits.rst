@@ -1,5 +1,5 @@
 Run 14: electrical limits, scan enable in shift mode, and the closing changes
-============================================================================
+=============================================================================
 
 Neither mode's constraints set a maximum transition or fanout, so sign-off's electrical check judged only Liberty's limits, and nothing bounded fanout at all. Both modes, and revision B's functional mode, now set a data transition of 160 ps, a clock transition of 85 ps and a fanout of 32, derived at SS in the specification (section Electrical limits). The layout's repair reads them from the same constraints. Shift mode also leaves ``scan_en`` free under its 4 ns budget, so that its paths to the scan multiplexers and to the clock gates' test enables are timed. The outline stays as frozen at RTL freeze, although the constraints now change synthesis.
 

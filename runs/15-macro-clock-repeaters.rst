@@ -1,5 +1,5 @@
 Run 15: repeaters to the far macro clock buffers, and the records renewed
-========================================================================
+=========================================================================
 
 Run 14 left two clock pins over the 85 ps clock transition limit, which neither the timer nor sign-off judged: ``clkbuf_macro_128842/A`` at 92.8 ps and ``clkbuf_macro_138843/A`` at 90.0 ps at SS. The clock tree step hangs each macro clock pin on a buffer of its own beside the macro, fed from the net one level above the tree leaf nearest the pin. For the group column's north macros the nearest resolver leaf was 91.6 um away, so their buffers hung on the first net below the resolver's root buffer and saw the end of a 90 um wire.
 

@@ -21,7 +21,9 @@ Run  Subject                        Stage reached     WNS            TNS        
 13   make signoff, denser grid      final, sign-off   +75.4          0            +3.7 (FF)    0             0          16,233 um2, 54.6%
 14   electrical limits, sign-off    final, sign-off   +79.8          0            +8.7 (FF)    0             0          16,770 um2, 56.4%
 15   macro clock repeaters          final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,720 um2, 56.2%
+16   make signoff, clean checkout   final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,720 um2, 56.2%
 ==== ============================== ================= ============== ============ ============ ============= ========== ==================
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.
 Rows 13 and later take sign-off's cell and macro area (no taps or fill) with its utilization; the earlier rows take the placer's figure.
+Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Runs 14 and 15 were made from the working tree at commits 64eff11 and a5e69b2, before their records were committed.
