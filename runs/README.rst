@@ -26,4 +26,4 @@ Run  Subject                        Stage reached     WNS            TNS        
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.
 Rows 13 and later take sign-off's cell and macro area (no taps or fill) with its utilization; the earlier rows take the placer's figure.
-Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Runs 14 and 15 were made from the working tree at commits 64eff11 and a5e69b2, before their records were committed.
+Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Runs 14 and 15 were made from the working tree at commits 11a6f45 and a5e69b2, before their records were committed.
