@@ -27,9 +27,8 @@ The own checks, in the same run::
     eco_changes: PASS, 0 of 51362 base instances added, moved or resized (0.00%, limit 3.0%), 0 removed (none may be)
     eco_clocks slow: PASS, 0 pins over 1.0 ps
     eco_clocks fast: PASS, 0 pins over 1.0 ps
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-The scan shift simulation held the ``scan_en`` protocol at every clock edge. Revision B's pins were 57 on the south edge with no other pin moved, its budgets 590 ps and 555 ps, its cell changes counted against the base just built, and its clock arrivals within 0.073 ps at SS and 0.033 ps at FF. The make target exited 0.
+The scan shift simulation held the ``scan_en`` protocol at every clock edge. Revision B's pins were 57 on the south edge with no other pin moved, its budgets 590 ps and 555 ps, its cell changes counted against the base just built, and its clock arrivals within 0.073 ps at SS and 0.033 ps at FF. ``make eco-equiv`` proved revision B's netlist equivalent to the RTL, with ``scan_en`` held at 0. The make target exited 0.
 
 =============================== ================ ================
 Figure                          Run 13           Run 16
