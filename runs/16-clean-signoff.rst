@@ -55,4 +55,48 @@ Revision B: cells changed       0                0
 Revision B: nets rerouted       57               57
 =============================== ================ ================
 
+Clock structure
+---------------
+
+The own clock report of this run at SS, with the pins of the earliest and latest arrival left out (``build/checks/clock/SS.log`` has them)::
+
+    Clock report at corner SS (time unit 1ps)
+
+    Root clock gates, setup slack at the enable with the constraints' derates
+    gate                                 clock         slack  enable from                          distance
+    g_quad_gate[0].u_gate.u_icg          clk           676.5  quad_enable[0]$_SDFF_PP1_            1.2 um
+    g_quad_gate[1].u_gate.u_icg          clk           677.2  quad_enable[1]$_SDFF_PP1_            1.2 um
+    g_quad_gate[2].u_gate.u_icg          clk           650.0  quad_enable[2]$_SDFF_PP1_            1.2 um
+    g_quad_gate[3].u_gate.u_icg          clk           648.8  quad_enable[3]$_SDFF_PP1_            1.2 um
+    u_expander_gate.u_icg                clk           628.4  expander_enable$_SDFF_PP1_           1.2 um
+    u_release_gate.u_icg                 clk           626.9  release_enable$_SDFF_PP1_            1.2 um
+    u_resolver_gate.u_icg                clk           605.4  resolver_enable$_SDFF_PP1_           1.2 um
+    u_tables_gate.u_icg                  clk           559.5  tables_enable$_SDFF_PP1_             1.2 um
+    u_walker_gate.u_icg                  clk           591.1  walker_enable$_SDFF_PP1_             1.2 um
+    Other clock gates on the first level of a clock: 61
+
+    Insertion delay and skew, nominal late rising arrival at the clock pins
+    group                                   count        min       mean        max       skew
+    clk, registers                           8695      420.1      438.2      473.3       53.2
+    clk, port registers                       412      427.8      437.8      448.9       21.1
+    clk, macros                                14      378.7      437.3      544.1      165.4
+    apb_clk, registers                         93      149.8      156.2      159.8       10.0
+    apb_clk, port registers                    84      150.8      156.6      159.8        9.0
+    apb_clk, macros                             0
+
+    Below each root clock gate, registers and macros
+    g_quad_gate[0].u_gate.u_icg               337      434.3      440.5      459.2       24.9
+    g_quad_gate[1].u_gate.u_icg               337      430.9      442.7      449.0       18.0
+    g_quad_gate[2].u_gate.u_icg               337      426.4      430.1      439.6       13.2
+    g_quad_gate[3].u_gate.u_icg               337      394.2      431.5      438.4       44.2
+    u_expander_gate.u_icg                    1161      426.1      432.5      440.6       14.5
+    u_release_gate.u_icg                     1501      428.1      437.5      448.9       20.9
+    u_resolver_gate.u_icg                     810      378.7      445.5      544.1      165.4
+    u_tables_gate.u_icg                      1779      420.1      443.4      460.5       40.4
+    u_walker_gate.u_icg                      1141      426.0      434.9      487.1       61.1
+
+    Clock transitions: 12161 clock-net pins, worst 63.6 at clkbuf_3_3__f__09599_/A, limit 85
+
+Every root gate's enable is set by a flop 1.2 um from the gate and arrives with 559 ps or more to spare, because the gate sees the clock more than 300 ps before the registers it feeds. The port registers of clk lie within 21.1 ps of each other. The widest subtree is the resolver's, because its macros hang at different depths: the group 1 bitmap is 19 um from a leaf and fed one level above it at 378.7 ps, while flood bank 0 sits 89 um from the nearest leaf and is fed through a repeater at 544.1 ps. Sign-off's clock skew of 44.8 ps is the spread of the clk register clock pins alone, without the macros, taken between the early and late latency with the derates in place. This report takes nominal late arrivals and reads 53.2 ps; the difference between the two was not worked out. The spread costs nothing that sign-off judges: setup is +87.2 ps and hold +8.8 ps at FF, and the port registers lie within the 5% bar.
+
 Run 13's data transition and fanout were read afterwards on a rebuild of its scripts (Run 14). The mutant survivor that remains is the table engine's abandon clear, shown harmless by a proof (Run 14, Coverage and mutants). CI (``bash .ci/run`` in a fresh clone with an empty HOME) passed in 4.5 minutes on commit a5e69b2, whose flow and checks are those of this run.
