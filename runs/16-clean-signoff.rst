@@ -97,6 +97,6 @@ The own clock report of this run at SS, with the pins of the earliest and latest
 
     Clock transitions: 12161 clock-net pins, worst 63.6 at clkbuf_3_3__f__09599_/A, limit 85
 
-Every root gate's enable is set by a flop 1.2 um from the gate and arrives with 559 ps or more to spare, because the gate sees the clock more than 300 ps before the registers it feeds. The port registers of clk lie within 21.1 ps of each other. The widest subtree is the resolver's, because its macros hang at different depths: the group 1 bitmap is 19 um from a leaf and fed one level above it at 378.7 ps, while flood bank 0 sits 89 um from the nearest leaf and is fed through a repeater at 544.1 ps. Sign-off's clock skew of 44.8 ps is the spread of the clk register clock pins alone, without the macros, taken between the early and late latency with the derates in place. This report takes nominal late arrivals and reads 53.2 ps; the difference between the two was not worked out. The spread costs nothing that sign-off judges: setup is +87.2 ps and hold +8.8 ps at FF, and the port registers lie within the 5% bar.
+Every root gate's enable is set by a flop 1.2 um from the gate and arrives with 559 ps or more to spare, because the gate sees the clock more than 300 ps before the registers it feeds. The port registers of clk lie within 21.1 ps of each other. The widest subtree is the resolver's, because its macros hang at different depths: the group 1 bitmap is 19 um from a leaf and fed one level above it at 378.7 ps, while flood bank 0 sits 89 um from the nearest leaf and is fed through a repeater at 544.1 ps. Sign-off's clock skew of 44.8 ps is the spread of the clk register clock pins alone, without the macros, taken between the early and late latency with the derates in place. This report takes nominal late arrivals and reads 53.2 ps. The difference between the two was not worked out. The spread costs nothing that sign-off judges: setup is +87.2 ps and hold +8.8 ps at FF, and the port registers lie within the 5% bar.
 
 Run 13's data transition and fanout were read afterwards on a rebuild of its scripts (Run 14). The mutant survivor that remains is the table engine's abandon clear, shown harmless by a proof (Run 14, Coverage and mutants). CI (``bash .ci/run`` in a fresh clone with an empty HOME) passed in 4.5 minutes on commit a5e69b2, whose flow and checks are those of this run.
