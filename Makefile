@@ -16,6 +16,7 @@ LOGS = $(MRE_BUILD)/orfs/logs/asap7/mre/base
 REPORTS = $(MRE_BUILD)/orfs/reports/asap7/mre/base
 STAMPS = $(MRE_BUILD)/stamps
 NETLIST = $(MRE_BUILD)/synth/mre.v
+BASE_NETLIST = $(MRE_BUILD)/base/mre.v
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
 PLACE_DB = $(RESULTS)/3_place.odb
 CTS_DB = $(RESULTS)/4_cts.odb
@@ -54,15 +55,25 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 synth: $(NETLIST)
 
+# Netlist of the layout
+# Both revisions keep their release 1.0 layouts, which later releases patch.
+# The flow lays out the 1.0 netlist kept in release/1.0, and the present
+# RTL's synthesis only feeds the ECO and the comparisons.
+BASE_NETLIST_KEPT = release/1.0/mre.v
+$(BASE_NETLIST): $(BASE_NETLIST_KEPT) release/1.0/SHA256SUMS
+	mkdir -p $(dir $@)
+	cd release/1.0 && sha256sum --quiet -c SHA256SUMS
+	cp $(BASE_NETLIST_KEPT) $@
+
 # Floorplan: outline, pins, scan flops, macros, taps, grid, root clock gates
 FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc constraints/mre_func.sdc flow/outline.py flow/pins.tcl \
   flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
-$(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
-	$(call stamp,$(NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
+$(STAMPS)/floorplan.sha: FORCE | $(BASE_NETLIST)
+	$(call stamp,$(BASE_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	mkdir -p $(MRE_BUILD)/floorplan
-	$(PYTHON) flow/outline.py $(NETLIST) --platform $(PLATFORM_DIR) \
+	$(PYTHON) flow/outline.py $(BASE_NETLIST) --platform $(PLATFORM_DIR) \
 	  --mk $(MRE_BUILD)/floorplan/outline.mk --json $(MRE_BUILD)/floorplan/outline.json
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
@@ -193,8 +204,20 @@ ci-flow: $(PLACE_DB)
 early: $(PLACE_DB)
 	signoff run signoff/mre.toml --early $(MRE_BUILD)/place/mre.def
 
-# Equivalence of the placed netlist with the RTL
-equivalence: $(EQUIV_DIR)/pass
+# Equivalence of the synthesized netlist with the RTL: the rule of
+# tools/tools.mk, with the synthesized netlist where it takes the placed one.
+# The placed netlist is release 1.0's; the netlists of the present release
+# come from the ECO and are proved by its own targets. Inputs are copied
+# only when their content changes, so the proof is not redone for nothing.
+SYNTH_EQUIV_INPUTS = $(MRE_BUILD)/equiv_inputs
+equivalence: $(NETLIST)
+	mkdir -p $(SYNTH_EQUIV_INPUTS)/place $(SYNTH_EQUIV_INPUTS)/synth
+	cmp -s $(NETLIST) $(SYNTH_EQUIV_INPUTS)/place/mre.v || cp $(NETLIST) $(SYNTH_EQUIV_INPUTS)/place/mre.v
+	cmp -s $(NETLIST) $(SYNTH_EQUIV_INPUTS)/synth/mre.v || cp $(NETLIST) $(SYNTH_EQUIV_INPUTS)/synth/mre.v
+	diff -rq $(MRE_BUILD)/synth/hints $(SYNTH_EQUIV_INPUTS)/synth/hints > /dev/null 2>&1 \
+	  || { rm -rf $(SYNTH_EQUIV_INPUTS)/synth/hints; cp -r $(MRE_BUILD)/synth/hints $(SYNTH_EQUIV_INPUTS)/synth/hints; }
+	$(MAKE) --no-print-directory -f tools/tools.mk $(EQUIV_DIR)/pass \
+	  MRE_BUILD=$(SYNTH_EQUIV_INPUTS) EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)"
 $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/place/mre.def: | $(PLACE_DB)
 
 # Floorplan and scan targets held against the placed design

@@ -30,8 +30,8 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
 export DONT_USE_CELLS
 
 # Synthesis
-# The netlist comes from our own synthesis step; the flow only copies it.
-export SYNTH_NETLIST_FILES = $(MRE_BUILD)/synth/mre.v
+# The netlist is release 1.0's, kept in the repository; the flow only copies it.
+export SYNTH_NETLIST_FILES = $(MRE_BUILD)/base/mre.v
 # The flow's constraints are the functional ones with scan_en left free, so
 # that shift paths are timed and get hold repair.
 export SDC_FILE = $(MRE_ROOT)/flow/flow.sdc
