@@ -97,3 +97,8 @@ The plan was reviewed twice, apart from its writing, by working concrete cases t
      - medium
      - Order is defined per list node, between requests to the same group.
      - ``+test=order``
+   * - S5
+     - Release 1.1 adds a sticky drop flag per quadrant to ``STATUS``. A clearing write that lands in the cycle of a drop of that quadrant would, with the clear taking priority, leave the flag clear while ``DROPS`` counts the drop, and software polling ``STATUS`` would miss it.
+     - medium
+     - The drop wins: the flag is cleared with the write's ones and then ORed with the drops of the same cycle, like bits 2:0. A write to ``DROPS`` leaves the flags alone, and ``rst_n`` clears them.
+     - ``+test=apb`` (a drop swept across the cycle of a clearing write and of a write of the other bits), the same sweep in ``+test=status`` with the bound monitor that sees the exact cycle, run by hand; ``+test=reset_core``, ``+test=random``; model test ``test_drop_in_the_cycle_of_its_clear_keeps_the_flag``

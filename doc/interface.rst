@@ -228,7 +228,7 @@ A walk ends at a node with ``last`` set, after that node's copy. It also ends at
 Queues, drops and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has a queue of 16 copies. A copy whose queue already holds 16 copies when the copy arrives is dropped, is counted in its quadrant's ``DROPS`` counter, and is left out of the release count. A copy is never stalled by a full queue, so a port that returns no credits never holds up copies to other ports. A link sends one copy per cycle, taken from its quadrant's ports in round-robin order among those that have both a queued copy and a credit.
+Each port has a queue of 16 copies. A copy whose queue already holds 16 copies when the copy arrives is dropped, is counted in its quadrant's ``DROPS`` counter, sets its quadrant's flag ``STATUS.dropped[q]``, and is left out of the release count. A copy is never stalled by a full queue, so a port that returns no credits never holds up copies to other ports. A link sends one copy per cycle, taken from its quadrant's ports in round-robin order among those that have both a queued copy and a credit.
 
 Order
 ~~~~~
@@ -273,7 +273,7 @@ Address           Table               Access     Word
 0x3A00 + 4 p      port-to-LAG map     RW         bits 5:0 of port p, 31:6 read 0
 0x3B00 + 8 b      designated mask     RW         +0: bits 31:0 of bucket b, +4: bits 63:32
 0x3B80 + 8 c      storm mask          RO         +0: bits 31:0 of class c, +4: bits 63:32
-0x3C00            STATUS              RW1C       bit 0 double_error, 1 walk_limit, 2 corrected
+0x3C00            STATUS              RW1C       bit 0 double_error, 1 walk_limit, 2 corrected, 3 + q dropped[q]
 0x3C10 + 4 q      DROPS q             RO, W      drops of quadrant q (16 bits, saturating); any write clears it
 0x3C20            NODE_FLIP_DATA      RW         XOR applied to data bits of every node write
 0x3C24            NODE_FLIP_CHECK     RW         bits 6:0: XOR applied to check bits of every node write
@@ -282,6 +282,8 @@ other                                 error      PSLVERR, no effect, reads 0
 ================= =================== ========== ==================================================
 
 A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. Software writes the low word first. One hold register serves every 64-bit table, and ``rst_n`` clears it. Unused register bits read 0, and ``target[5]`` of a LAG target is ignored. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
+
+``STATUS`` holds seven sticky flags. Bits 2:0 are set by the walk events described under List copies. Bit ``3 + q``, ``dropped[q]``, is set in every core cycle in which quadrant ``q`` drops a copy for a full queue, which is the same event that counts in ``DROPS q``. Every flag stays set until a write with a one in its bit clears it, and a zero leaves it as it is. So software that polls ``STATUS`` learns of a drop without reading the four counters, and clears the flag of each quadrant it has dealt with (for example a write of 0x20 clears ``dropped[2]`` alone). A write to ``DROPS q`` clears the counter and leaves ``dropped[q]`` alone. A drop in the cycle in which a clearing write takes effect is covered under Requests that meet.
 
 An access completes with ``PSLVERR`` high, no effect and read data 0 when its address is not mapped or when the core is in reset. After ``rst_n`` is released, accesses may still complete with an error for up to 5 ``apb_clk`` cycles, and then complete normally. While ``apb_rst_n`` is asserted ``apb_pready`` stays low, so no access completes.
 
@@ -292,7 +294,8 @@ Resets
 Reset           What it does
 =============== ================================================================================================
 ``rst_n``       Resets the packet path: requests, walks, queued copies, copies in flight and releases not yet
-                sent are dropped; credit counters restart at 8, storm masks at zero, ``STATUS`` and ``DROPS`` at zero.
+                sent are dropped; credit counters restart at 8, storm masks at zero, ``DROPS`` at zero and every
+                flag of ``STATUS``, the drop flags included, at zero.
                 ``req_ready``, every ``egN_valid`` and ``rel_valid`` fall as soon as ``rst_n`` falls, before the next
                 edge. Requests, policer updates and credits are ignored while it is asserted. The egress partners,
                 the policer and the ingress pipeline are reset with the core. APB accesses complete with PSLVERR.
@@ -327,6 +330,11 @@ Two copies for one port from different requests                  See Order.
 Credit returned in the same cycle as a copy takes one            Both count.
 Release of two requests due in one cycle                         One is sent; the other follows in a later cycle.
 Copy for a port whose queue is full                              Dropped and counted; the others of the request go on.
+Drop in quadrant ``q`` as a write clearing ``dropped[q]`` lands  The flag stays set, and the drop counts in ``DROPS q``. A
+                                                                 ``STATUS`` write takes effect in one ``clk`` cycle after its
+                                                                 setup phase and before it completes. So a drop before the
+                                                                 setup phase is cleared, a drop after completion stays flagged,
+                                                                 and a drop in between may leave the flag set or clear.
 ================================================================ ===============================================================
 
 Scan
