@@ -17,6 +17,10 @@ STATUS_WALK_LIMIT = 1 << 1
 STATUS_CORRECTED = 1 << 2
 
 
+def status_dropped(quadrant):
+    return 1 << (3 + quadrant)
+
+
 def bits(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
 
@@ -186,6 +190,7 @@ class Engine:
 
     def count_drop(self, quadrant):
         self.drops[quadrant] = min(self.drops[quadrant] + 1, 0xFFFF)
+        self.status |= status_dropped(quadrant)
 
     # Replication
 
@@ -301,12 +306,21 @@ class Engine:
     def apb_blocked(self, address):
         return self.in_apb_reset or self.in_core_reset or self.decode_address(address) is None
 
-    def apb_write(self, address, data):
-        """Return PSLVERR."""
-        if self.apb_blocked(address):
-            return True
+    def apb_write(self, address, data, drops=()):
+        """Return PSLVERR. drops names the quadrants that drop a copy in the
+        core cycle in which the write takes effect."""
+        error = self.apb_blocked(address)
+        if not error:
+            self.store(address, data & MASK32)
+
+        # A drop of the same cycle wins over the clear of its flag
+        if not self.in_core_reset:
+            for quadrant in drops:
+                self.count_drop(quadrant)
+        return error
+
+    def store(self, address, data):
         kind, table, index, half = self.decode_address(address)
-        data &= MASK32
 
         if table == "storm":
             pass
@@ -327,7 +341,6 @@ class Engine:
             self.flip_data = data
         elif kind == "flip_check":
             self.flip_check = data & 0x7F
-        return False
 
     def apb_read(self, address):
         """Return (prdata, PSLVERR)."""

@@ -6,7 +6,7 @@ import pytest
 from mre_model import (
     CORRECTED, DOUBLE_ERROR, MASK64, NO_ERROR, STATUS_CORRECTED,
     STATUS_DOUBLE_ERROR, STATUS_WALK_LIMIT, Engine, Request, decode,
-    egress_word, encode,
+    egress_word, encode, status_dropped,
 )
 
 
@@ -508,6 +508,66 @@ def test_drops_saturate_and_clear_on_any_write():
     assert engine.apb_read(0x3C1C) == (0xFFFF, False)
 
 
+# Drop flags
+
+@pytest.mark.parametrize("quadrant", range(4))
+def test_drop_sets_the_flag_of_its_quadrant_only(quadrant):
+    engine = Engine()
+    engine.count_drop(quadrant)
+    engine.count_drop(quadrant)
+    assert engine.apb_read(0x3C00) == (1 << (3 + quadrant), False)
+    assert engine.apb_read(0x3C10 + 4 * quadrant) == (2, False)
+
+
+def test_drop_flags_write_one_to_clear():
+    engine = Engine()
+    engine.status = STATUS_CORRECTED
+    for quadrant in range(4):
+        engine.count_drop(quadrant)
+    assert engine.apb_read(0x3C00) == (0x7C, False)
+    engine.apb_write(0x3C00, 0)
+    assert engine.apb_read(0x3C00) == (0x7C, False)
+    engine.apb_write(0x3C00, status_dropped(2))
+    assert engine.apb_read(0x3C00) == (0x5C, False)
+    engine.apb_write(0x3C00, status_dropped(0) | STATUS_CORRECTED)
+    assert engine.apb_read(0x3C00) == (0x50, False)
+    engine.apb_write(0x3C00, 0xFFFF_FFFF)
+    assert engine.apb_read(0x3C00) == (0, False)
+
+
+def test_drop_in_the_cycle_of_its_clear_keeps_the_flag():
+    engine = Engine()
+    engine.count_drop(1)
+    engine.count_drop(3)
+    engine.apb_write(0x3C00, status_dropped(1) | status_dropped(3), drops=[1])
+    assert engine.apb_read(0x3C00) == (status_dropped(1), False)
+    assert engine.drops == [0, 2, 0, 1]
+
+
+def test_drop_in_the_cycle_of_another_status_write_sets_the_flag():
+    engine = Engine()
+    engine.apb_write(0x3C00, status_dropped(0) | STATUS_WALK_LIMIT, drops=[2])
+    assert engine.apb_read(0x3C00) == (status_dropped(2), False)
+
+
+def test_drops_write_leaves_the_flag():
+    engine = Engine()
+    engine.count_drop(3)
+    engine.apb_write(0x3C1C, 0xFFFF_FFFF)
+    assert engine.apb_read(0x3C1C) == (0, False)
+    assert engine.apb_read(0x3C00) == (status_dropped(3), False)
+
+
+def test_core_reset_clears_the_drop_flags():
+    engine = Engine()
+    for quadrant in range(4):
+        engine.count_drop(quadrant)
+    engine.core_reset(True)
+    assert engine.apb_read(0x3C00) == (0, True)
+    engine.core_reset(False)
+    assert engine.apb_read(0x3C00) == (0, False)
+
+
 def test_low_address_bits_are_ignored():
     engine = Engine()
     engine.apb_write(0x3003, 0x55)
@@ -545,6 +605,7 @@ def test_core_reset_clears_registers_but_not_tables():
     engine.policer(0 << 64 | 0xFF)
     engine.status = 0x7
     engine.count_drop(0)
+    assert engine.status == 0xF
     engine.apb_write(0x3C20, 0x1)
     engine.apb_write(0x3C24, 0x1)
     engine.core_reset(True)

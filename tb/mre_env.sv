@@ -419,7 +419,10 @@ package mre_env_pkg;
       end else begin
         done_edge = vif.clk_edges;
       end
-      if (begun) model.apb_end(outcome, maybe_done, done_edge, rdata);
+      if (begun) begin
+        model.drops_open = sb.drops_open();
+        model.apb_end(outcome, maybe_done, done_edge, rdata);
+      end
       apb_lock = 1'b0;
     endtask
 

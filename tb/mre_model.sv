@@ -5,6 +5,21 @@ package mre_model_pkg;
 
   typedef bit [63:0] mask_queue_t[$];
 
+  // Drops of one request in one quadrant, at clk edges after first and up to last. A certain
+  // record has at least one drop; a record that a clearing write may have met is no longer
+  // certain.
+  typedef struct {
+    longint first;
+    longint last;
+    bit     certain;
+  } drop_record_t;
+
+  // A clearing STATUS write, taking effect at a clk edge after start and up to done
+  typedef struct {
+    longint start;
+    longint done;
+  } clear_window_t;
+
   class mre_model;
     // Versions of each table entry, oldest first
     version_t  history[int][$];
@@ -20,6 +35,12 @@ package mre_model_pkg;
     int        drops_min[4];
     int        drops_max[4];
 
+    // Drop flags: drops since the last core reset that no clear certainly removed, the
+    // clears of each flag, and the quadrants of requests still in flight
+    drop_record_t  flag_drops[4][$];
+    clear_window_t flag_clears[4][$];
+    bit [3:0]      drops_open;
+
     bit [63:0] storm_mask[4][$];
     longint    storm_edge[4][$];
 
@@ -30,6 +51,7 @@ package mre_model_pkg;
 
     // APB access in progress
     bit        pend_write;
+    longint    pend_start;
     bit [15:0] pend_address;
     bit [31:0] pend_wdata;
     int        pend_kind;
@@ -46,6 +68,7 @@ package mre_model_pkg;
       flip_data = '0;
       flip_check = '0;
       status = '0;
+      drops_open = '0;
       next_tag = 1;
       lag_cache_valid = 0;
       pend_version = 0;
@@ -69,6 +92,8 @@ package mre_model_pkg;
       for (int q = 0; q < 4; q++) begin
         drops_min[q] = 0;
         drops_max[q] = 0;
+        flag_drops[q].delete();
+        flag_clears[q].delete();
       end
     endfunction
 
@@ -168,6 +193,7 @@ package mre_model_pkg;
       bit [63:0] value;
       version_t v;
       pend_write = write;
+      pend_start = start_edge;
       pend_address = address;
       pend_wdata = wdata;
       pend_kind = decode_address(address, pend_index, pend_high);
@@ -207,7 +233,7 @@ package mre_model_pkg;
     // APB access: end.  maybe_done marks a write whose effect is unknown because a reset cut it short.
     function void apb_end(int outcome, bit maybe_done, longint done_edge, bit [31:0] rdata);
       if (!pend_write) begin
-        if (outcome == APB_OK) check_read(rdata);
+        if (outcome == APB_OK) check_read(rdata, done_edge);
         else if (outcome == APB_ERROR && rdata != 0)
           bench_fail($sformatf("read of %04h completed with PSLVERR and data %08h, not 0", pend_address, rdata));
         return;
@@ -232,7 +258,11 @@ package mre_model_pkg;
 
     function void commit_write(longint done_edge);
       case (pend_kind)
-        T_STATUS:     status &= ~pend_wdata[2:0];
+        T_STATUS: begin
+          status &= ~pend_wdata[2:0];
+          for (int q = 0; q < 4; q++)
+            if (pend_wdata[ST_DROPPED + q]) clear_flag(q, pend_start, done_edge);
+        end
         T_DROPS: begin
           drops_min[pend_index] = 0;
           drops_max[pend_index] = 0;
@@ -294,7 +324,7 @@ package mre_model_pkg;
       return value[31:0];
     endfunction
 
-    function void check_read(bit [31:0] rdata);
+    function void check_read(bit [31:0] rdata, longint done_edge);
       bit [31:0] expected;
       int id;
       if (is_table(pend_kind)) begin
@@ -316,7 +346,10 @@ package mre_model_pkg;
         case (pend_kind)
           T_STORM:      expected = pend_high ? storm_mask[pend_index][storm_mask[pend_index].size() - 1][63:32]
                                              : storm_mask[pend_index][storm_mask[pend_index].size() - 1][31:0];
-          T_STATUS:     expected = {29'h0, status};
+          T_STATUS: begin
+            check_flags(rdata[ST_DROPPED +: 4], done_edge);
+            expected = {25'h0, rdata[ST_DROPPED +: 4], status};
+          end
           T_FLIP_DATA:  expected = flip_data;
           T_FLIP_CHECK: expected = {25'h0, flip_check};
           T_DROPS: begin
@@ -334,10 +367,59 @@ package mre_model_pkg;
         bench_fail($sformatf("read of %04h returned %08h, expected %08h", pend_address, rdata, expected));
     endfunction
 
-    function void add_drops(int low[4], int high[4]);
+    // Drops of a request accepted at edge first and released at edge last
+    function void add_drops(int low[4], int high[4], longint first, longint last);
+      drop_record_t r;
+      bit cleared;
       for (int q = 0; q < 4; q++) begin
         drops_min[q] += low[q];
         drops_max[q] += high[q];
+        if (high[q] == 0) continue;
+        r.first = first;
+        r.last = last;
+        r.certain = low[q] > 0;
+        cleared = 0;
+        foreach (flag_clears[q][i]) begin
+          if (r.last <= flag_clears[q][i].start) cleared = 1;
+          else if (r.first + 1 < flag_clears[q][i].done) r.certain = 0;
+        end
+        if (!cleared) flag_drops[q].push_back(r);
+      end
+    endfunction
+
+    // A write with a one in bit 3 + q. A drop at the edge at which it takes effect stays
+    // flagged, so a drop is lost only when it certainly came before that edge.
+    function void clear_flag(int q, longint start, longint done);
+      drop_record_t keep[$];
+      clear_window_t c;
+      c.start = start;
+      c.done = done;
+      flag_clears[q].push_back(c);
+      foreach (flag_drops[q][i]) begin
+        if (flag_drops[q][i].last <= start) continue;
+        keep.push_back(flag_drops[q][i]);
+        if (flag_drops[q][i].first + 1 < done) keep[keep.size() - 1].certain = 0;
+      end
+      flag_drops[q] = keep;
+    endfunction
+
+    // A read samples the flags at an edge after pend_start and up to done_edge
+    function void check_flags(bit [3:0] flags, longint done_edge);
+      bit [3:0] must, may;
+      must = '0;
+      may = drops_open;
+      for (int q = 0; q < 4; q++)
+        foreach (flag_drops[q][i]) begin
+          if (flag_drops[q][i].certain && flag_drops[q][i].last <= pend_start) must[q] = 1'b1;
+          if (flag_drops[q][i].first < done_edge) may[q] = 1'b1;
+        end
+      for (int q = 0; q < 4; q++) begin
+        if (must[q] && !flags[q])
+          bench_fail($sformatf("STATUS read %b in the drop flags: quadrant %0d dropped a copy since its last clear, and its flag is clear",
+                               flags, q));
+        if (!may[q] && flags[q])
+          bench_fail($sformatf("STATUS read %b in the drop flags: the flag of quadrant %0d is set with no drop since its last clear",
+                               flags, q));
       end
     endfunction
 

@@ -38,6 +38,7 @@ package mre_outcome_pkg;
     int        seen;
     int        reserve[64];
     bit        released;
+    longint    release_edge;
     int        count;
     bit [63:0] drop_ok;
 

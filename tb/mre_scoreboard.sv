@@ -160,7 +160,7 @@ package mre_scoreboard_pkg;
                              e.link, e.data, e.link * 16 + int'(e.data[35:32]), e.handle));
       end
       o = live[int'(e.handle)];
-      if (e.is_release) on_release(o, e.count);
+      if (e.is_release) on_release(o, e.count, e.edge_index);
       else on_copy(o, e.link * 16 + int'(e.data[35:32]), e.data[11:0]);
     endfunction
 
@@ -214,9 +214,10 @@ package mre_scoreboard_pkg;
       end
     endfunction
 
-    function void on_release(mre_outcome o, int count);
+    function void on_release(mre_outcome o, int count, longint k);
       if (o.released) bench_fail($sformatf("second release of handle %05h", o.handle));
       o.released = 1;
+      o.release_edge = k;
       o.count = count;
       released_total++;
       if (count > o.max_copies())
@@ -260,7 +261,7 @@ package mre_scoreboard_pkg;
       if (!found)
         bench_fail($sformatf("copies missing at egress, not allowed as drops: %s (drop allowed at %016h)",
                              o.describe(), o.drop_ok));
-      model.add_drops(low, high);
+      model.add_drops(low, high, o.accept_edge, o.release_edge);
       if (o.base_values.size() > 1 || o.iso_values.size() > 1 || o.storm_values.size() > 1) raced++;
       for (int q = 0; q < 4; q++) drops_seen += low[q];
       for (int p = 0; p < 64; p++) outstanding[p] -= o.reserve[p];
@@ -315,6 +316,15 @@ package mre_scoreboard_pkg;
           outstanding[p]++;
         end
       o.reserve_bitmap |= added;
+    endfunction
+
+    // Quadrants in which a request that is not yet resolved may still have dropped a copy
+    function bit [3:0] drops_open();
+      bit [3:0] open;
+      open = '0;
+      if (unresolved() > 0)
+        for (int q = 0; q < 4; q++) open[q] = drop_ok_mask[16 * q +: 16] != 0;
+      return open;
     endfunction
 
     function bit idle();

@@ -101,6 +101,8 @@ module mre_tb;
       "credits":  limit_us = 200.0;
       "random":   limit_us = 120.0;
       "ecc":      limit_us = 120.0;
+      "apb":      limit_us = 150.0;
+      "status":   limit_us = 120.0;
       default:    limit_us = 80.0;
     endcase
     #(limit_us * 1000.0);

@@ -49,6 +49,7 @@ package mre_tb_pkg;
   localparam int ST_DOUBLE    = 0;
   localparam int ST_WALK      = 1;
   localparam int ST_CORRECTED = 2;
+  localparam int ST_DROPPED   = 3;
 
   // APB transfer outcomes
   localparam int APB_OK        = 0;
@@ -83,6 +84,13 @@ package mre_tb_pkg;
 
   // High through the workload's idle phase, for monitors that are bound into the design
   bit idle_phase = 1'b0;
+
+  // Drops of quadrant q in the cycle in which a STATUS write takes effect, with and without
+  // a one in bit 3 + q. Only the monitor of the drop flags, bound into the design in a run
+  // by hand, counts them.
+  bit meet_watched = 1'b0;
+  int clear_meets[4] = '{0, 0, 0, 0};
+  int write_meets[4] = '{0, 0, 0, 0};
 
   // Failure reporting
   function automatic void bench_fail(string msg);

@@ -31,7 +31,11 @@ package mre_tests_pkg;
         "credits":     test_credits();
         "ecc":         test_ecc();
         "lag":         test_lag();
-        "apb":         test_apb();
+        "apb": begin
+          test_apb();
+          test_status();
+        end
+        "status":      test_status();
         "reset_core":  test_reset_core();
         "reset_apb":   test_reset_apb();
         "reset_min":   test_reset_min();
@@ -322,8 +326,12 @@ package mre_tests_pkg;
         wait_drain(30000);
         check_drops();
         clear_drops();
+        // The drop flags against the model, then cleared for the next phase. The clear takes
+        // no random draw, which keeps each phase's traffic as it would be without it.
         apb_check(ADDR_STATUS);
+        apb_write(ADDR_STATUS, 32'h0000_0078);
       end
+      expect_flags(4'b0000, "a clear of every drop flag with no traffic");
     endtask
 
     // Per-port order
@@ -950,6 +958,159 @@ package mre_tests_pkg;
       apb_read(ADDR_GRECORD + 16'(4 * 511), data);
     endtask
 
+    // Drop flags of STATUS
+    task expect_flags(bit [3:0] flags, string after);
+      bit [31:0] data;
+      apb_read(ADDR_STATUS, data);
+      if (data[ST_DROPPED +: 4] != flags)
+        bench_fail($sformatf("STATUS drop flags %b after %s, expected %b", data[ST_DROPPED +: 4], after, flags));
+    endtask
+
+    function bit [31:0] flag_bit(int q);
+      return 32'b1 << (ST_DROPPED + q);
+    endfunction
+
+    // One copy for the full queue of quadrant q, presented offset clk cycles after a falling
+    // apb_clk edge, and a STATUS write whose setup phase starts 30 ns (27 clk cycles) after
+    // that edge. The write clears the flag of q, or writes ones to every other bit.
+    task meet_trial(int q, int ingress, bit clearing, int offset, output bit flag, output bit met);
+      bit [31:0] data;
+      int meets_before;
+      meets_before = clearing ? clear_meets[q] : write_meets[q];
+      @(negedge vif.apb_clk);
+      fork
+        begin
+          repeat (3) @(posedge vif.apb_clk);
+          apb_write(ADDR_STATUS, clearing ? flag_bit(q) : 32'h7F & ~flag_bit(q));
+        end
+        begin
+          repeat (offset) @(negedge vif.clk);
+          send_flood(rng_below(4), 40 + q, ingress, rng32());
+        end
+      join
+      wait_released();
+      apb_read(ADDR_STATUS, data);
+      flag = data[ST_DROPPED + q];
+      met = (clearing ? clear_meets[q] : write_meets[q]) != meets_before;
+      if (met && !flag)
+        bench_fail($sformatf("quadrant %0d dropped a copy in the cycle in which a STATUS write of %0s took effect, and its flag is clear",
+                             q, clearing ? "its flag" : "the other bits"));
+    endtask
+
+    task test_status();
+      // At 1.111 ns the drop meets the write at offset 26
+      localparam int FIRST_OFFSET = 18;
+      localparam int OFFSETS = 16;
+      int ingress, blocked[4], order[4];
+      bit [3:0] left;
+      bit [63:0] blocked_mask;
+      bit flag, met;
+      string outcome;
+      int cleared, kept, meets;
+
+      ingress = 62;
+      load_plain();
+      write_isolation(ingress, '1);
+      blocked_mask = '0;
+      for (int q = 0; q < 4; q++) begin
+        blocked[q] = 16 * q + 9;
+        blocked_mask[blocked[q]] = 1'b1;
+        write_flood(40 + q, 64'b1 << blocked[q]);
+      end
+      wait_cycles(16);
+      wait_drain();
+      apb_write(ADDR_STATUS, 32'h0000_007F);
+      expect_flags(4'b0000, "a write of ones to every flag");
+
+      // Each quadrant alone: 8 copies leave on credits, 16 wait and the rest are dropped
+      for (int q = 0; q < 4; q++) begin
+        credit_percent[blocked[q]] = 0;
+        sb.drop_ok_mask = 64'b1 << blocked[q];
+        for (int i = 0; i < 28; i++) send_flood(rng_below(4), 40 + q, ingress, rng32());
+        wait_released();
+        expect_flags(4'b1 << q, $sformatf("drops at port %0d only", blocked[q]));
+        check_drops();
+        credit_percent[blocked[q]] = 100;
+        wait_drain();
+        sb.drop_ok_mask = '0;
+        expect_flags(4'b1 << q, "the queue drained");
+        apb_write(ADDR_STATUS, flag_bit(q));
+        expect_flags(4'b0000, $sformatf("a write of one to the flag of quadrant %0d", q));
+      end
+
+      // Every flag set, then cleared one at a time while the queues stay full
+      set_credits(100);
+      foreach (blocked[q]) credit_percent[blocked[q]] = 0;
+      sb.drop_ok_mask = blocked_mask;
+      for (int i = 0; i < 26; i++)
+        for (int q = 0; q < 4; q++) send_flood(rng_below(4), 40 + q, ingress, rng32());
+      wait_released();
+      expect_flags(4'b1111, "drops in every quadrant");
+      clear_drops();
+      expect_flags(4'b1111, "a write to every DROPS counter");
+      apb_write(ADDR_STATUS, 32'h0000_0007);
+      apb_write(ADDR_STATUS, 32'h0000_0000);
+      expect_flags(4'b1111, "writes of zeros to the drop flags");
+      order = '{2, 0, 3, 1};
+      left = 4'b1111;
+      foreach (order[i]) begin
+        apb_write(ADDR_STATUS, flag_bit(order[i]) | (rng32() & 32'hFFFF_FF80));
+        left[order[i]] = 1'b0;
+        expect_flags(left, $sformatf("a write of one to the flag of quadrant %0d", order[i]));
+      end
+      check_drops();
+
+      // A drop in the cycle in which a STATUS write takes effect. The copy's request is
+      // presented one clk cycle later in each trial, so that the drop moves across the cycle
+      // in which the write lands. Only the monitor bound in by hand sees that cycle; without
+      // it the sweep must at least show both outcomes of a clear.
+      for (int q = 0; q < 4; q++) begin
+        outcome = "";
+        cleared = 0;
+        kept = 0;
+        meets = 0;
+        for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
+          meet_trial(q, ingress, 1'b1, offset, flag, met);
+          outcome = {outcome, met ? (flag ? "M" : "m") : (flag ? "1" : "0")};
+          if (flag) kept++;
+          else cleared++;
+          if (met) meets++;
+        end
+        $display("NOTE quadrant %0d, clearing write, flag after offsets %0d to %0d: %s", q, FIRST_OFFSET,
+                 FIRST_OFFSET + OFFSETS - 1, outcome);
+        if (cleared == 0 || kept == 0)
+          bench_fail($sformatf("the drops of quadrant %0d did not move across the cycle of the clearing write (%s)",
+                               q, outcome));
+        if (meet_watched && meets == 0)
+          bench_fail($sformatf("no drop of quadrant %0d met the clearing write", q));
+      end
+
+      // The same with a write of ones to every other bit: the flag must not lose the drop
+      for (int q = 0; q < 4; q++) begin
+        outcome = "";
+        meets = 0;
+        for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
+          apb_write(ADDR_STATUS, flag_bit(q));
+          meet_trial(q, ingress, 1'b0, offset, flag, met);
+          outcome = {outcome, met ? (flag ? "M" : "m") : (flag ? "1" : "0")};
+          if (met) meets++;
+        end
+        $display("NOTE quadrant %0d, write of the other bits, flag after offsets %0d to %0d: %s", q, FIRST_OFFSET,
+                 FIRST_OFFSET + OFFSETS - 1, outcome);
+        if (meet_watched && meets == 0)
+          bench_fail($sformatf("no drop of quadrant %0d met a write of the other bits", q));
+      end
+      if (!meet_watched)
+        $display("NOTE the cycle in which a STATUS write takes effect is not seen without the monitor of the drop flags");
+
+      check_drops();
+      set_credits(100);
+      wait_drain();
+      sb.drop_ok_mask = '0;
+      apb_write(ADDR_STATUS, 32'h0000_007F);
+      expect_flags(4'b0000, "the last clear");
+    endtask
+
     // Core reset in mid-traffic
     task reset_traffic(int ingress, int count);
       for (int i = 0; i < count; i++)
@@ -989,6 +1150,7 @@ package mre_tests_pkg;
 
     task test_reset_core();
       int ingress_a, ingress_b, quadrant_busy, tries;
+      bit [31:0] data;
       ingress_a = 30;
       ingress_b = 31;
       reset_setup(ingress_a, ingress_b);
@@ -1006,6 +1168,18 @@ package mre_tests_pkg;
         sb.drop_ok_mask = '1;
         set_credits(round == 0 ? 15 : 40);
         reset_traffic(round ? ingress_b : ingress_a, 240);
+
+        // One port of each quadrant returns no credits, so that every drop flag is set before
+        // rst_n falls. The walk with a flipped node is sent only after these reads, because
+        // the model sets its STATUS bit at acceptance.
+        for (int q = 0; q < 4; q++) credit_percent[16 * q + 3 + round] = 0;
+        tries = 0;
+        do begin
+          apb_read(ADDR_STATUS, data);
+          if (++tries > 40)
+            bench_fail($sformatf("drop flags %b: not every quadrant dropped a copy in the traffic before rst_n",
+                                 data[ST_DROPPED +: 4]));
+        end while (data[ST_DROPPED +: 4] != 4'b1111);
         send_group(1, 3, ingress_a, rng32());
         tries = 0;
         do begin
@@ -1050,6 +1224,7 @@ package mre_tests_pkg;
                                  sb.copies_at_port[p]));
         for (int c = 0; c < 4; c++) check64(ADDR_STORM + 16'(8 * c));
         apb_check(ADDR_STATUS);
+        expect_flags(4'b0000, "rst_n with every drop flag set, and no drop since");
         apb_check(ADDR_FLIP_DATA);
         apb_check(ADDR_FLIP_CHECK);
         check_drops();
