@@ -220,6 +220,7 @@ module mre_tables
   // Local registers
   logic                   local_write;
   logic [2:0]             status;
+  logic [QUADS-1:0]       dropped;
   logic [QUADS-1:0][15:0] drops;
   logic [31:0]            flip_data;
   logic [6:0]             flip_check;
@@ -233,6 +234,7 @@ module mre_tables
     if (rst) begin
       low_word <= '0;
       status <= '0;
+      dropped <= '0;
       drops <= '0;
       flip_data <= '0;
       flip_check <= '0;
@@ -242,8 +244,10 @@ module mre_tables
       end
       if (local_write & hit_status) begin
         status <= (status & ~command_wdata[2:0]) | {corrected, walk_limit, double_error};
+        dropped <= (dropped & ~command_wdata[6:3]) | drop;
       end else begin
         status <= status | {corrected, walk_limit, double_error};
+        dropped <= dropped | drop;
       end
       for (int q = 0; q < QUADS; q++) begin
         if (local_write & hit_drops & (command_addr[3:2] == 2'(q))) begin
@@ -271,7 +275,7 @@ module mre_tables
     local_rdata = '0;
     if (~command_write) begin
       if (hit_status) begin
-        local_rdata = {29'b0, status};
+        local_rdata = {25'b0, dropped, status};
       end else if (hit_drops) begin
         local_rdata = {16'b0, drops[command_addr[3:2]]};
       end else if (hit_flip_data) begin
