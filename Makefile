@@ -9,6 +9,8 @@ include tools/tools.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/eco2.mk
+include mk/eco2_checks.mk
 include mk/signoff.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base

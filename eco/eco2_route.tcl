@@ -1,0 +1,77 @@
+# Routing of the nets in MRE_ECO2_NETS in a scratch session. Data nets are
+# routed with every other net held, clock nets included. Clock nets, the
+# leaf nets that gained sinks, are routed in a session of their own with
+# the other clock nets held, and keep their wiring but for the branches to
+# the new clock pins: with the data nets held too, the router lays a leaf
+# net anew rather than add a branch.
+foreach name { MRE_ECO2_IN_DEF MRE_ECO2_NETS MRE_ECO2_OUT_DEF } {
+  if { ![info exists ::env($name)] } { error "eco2_route: $name is not set" }
+}
+source $::env(MRE_ROOT)/eco/eco2_procs.tcl
+eco2_read_design $::env(MRE_ECO2_IN_DEF)
+
+set free [dict create]
+set clock_session 1
+foreach name [eco2_read_lines $::env(MRE_ECO2_NETS)] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } { error "eco2_route: net $name to route is not in the design" }
+  if { [$net getSigType] ne "CLOCK" } {
+    set clock_session 0
+  } elseif { [$net getWire] eq "NULL" } {
+    error "eco2_route: clock net $name has no wiring"
+  }
+  dict set free $name 1
+}
+if { ![dict size $free] } { error "eco2_route: no nets to route" }
+set wanted [dict size $free]
+
+# Held nets
+# Data nets with wire over a new cell stay free.
+set boxes {}
+foreach inst [$block getInsts] {
+  if { ![string match eco2_* [$inst getName]] } { continue }
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [eco2_top_level [$inst getMaster]] [$inst getName]]
+}
+set held [eco2_hold_nets free $boxes $clock_session]
+eco2_write_lines $::env(MRE_ECO2_OUT_DEF).free [dict keys $free]
+set clocks [llength [lsearch -all -inline -exact [lmap net $held { $net getSigType }] CLOCK]]
+puts "eco2_route: [llength $held] nets held as special nets, $clocks of them clock nets; $wanted nets to route,\
+  [expr { [dict size $free] - $wanted }] more free"
+
+# Routes
+# Layers and adjustments as in the base flow. A new wire near a clock wire
+# adds coupling to it, and a few tenths of a fF move its sinks by a
+# picosecond at SS. Held clock nets lose their own spacing rule (twice the
+# layer's) as special nets, so the nets that are routed anew keep three
+# times the spacing from every other wire for this session, and stay below
+# the clock layers (M4 and up), where the clock trunks run long. Clock leaf
+# nets are routed in a session of their own, since nets kept apart push
+# free clock wires aside.
+source $::env(FASTROUTE_TCL)
+source $::env(MRE_ROOT)/flow/pre_global_route.tcl
+create_ndr -name eco2_apart -spacing *3
+set tech [$block getTech]
+set clock_level [[$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
+set low_layers "$::env(MIN_ROUTING_LAYER)-[[$tech findRoutingLayer [expr { $clock_level - 1 }]] getName]"
+set apart {}
+foreach name [dict keys $free] {
+  set net [$block findNet $name]
+  if { !$clock_session && [$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" } {
+    assign_ndr -ndr eco2_apart -net $name
+    lappend apart $net
+  }
+}
+if { [llength $apart] } { set_net_routing -layers $low_layers [get_nets [lmap net $apart { $net getName }]] }
+puts "eco2_route: [llength $apart] nets routed anew on $low_layers, kept apart from other wires"
+global_route -verbose
+detailed_route -output_drc $::env(MRE_ECO2_OUT_DEF).drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco2_route: $violations violations after routing"
+if { $violations != 0 } { error "eco2_route: $violations routing violations left" }
+
+# The nets leave the rule behind; the rule itself can't be taken out of the
+# database, and the splice leaves it out.
+foreach net $apart { $net setNonDefaultRule NULL }
+write_def $::env(MRE_ECO2_OUT_DEF).new
+file rename -force $::env(MRE_ECO2_OUT_DEF).new $::env(MRE_ECO2_OUT_DEF)
