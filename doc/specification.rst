@@ -173,6 +173,24 @@ Scan
 
 Eight chains of near equal length are stitched by location after global placement. The APB domain's flops form the end of one chain behind a lockup latch. No chain ends on a synchronizer's first stage. The clock gates' test enables are tied to ``scan_en``.
 
+Release 1.1's ECO adds the four flops of the ``STATUS`` drop flags to one chain and leaves the others as they are (Release 1.1 ECO). Each revision's ECO picks the chain by where it places the flops. The table gives the flop count of each chain, read from the chain descriptions of the 1.0 layout and of each revision's ECO. The scan shift simulation reads the same descriptions, so the test follows them.
+
+===== ================================ ============ ============ ============
+Chain Ports                            1.0          1.1, base    1.1, rev. B
+===== ================================ ============ ============ ============
+0     ``scan_in[0]``, ``scan_out[0]``  1,097        1,097        1,097
+1     ``scan_in[1]``, ``scan_out[1]``  1,097        1,097        1,101
+2     ``scan_in[2]``, ``scan_out[2]``  1,097        1,101        1,097
+3     ``scan_in[3]``, ``scan_out[3]``  1,097        1,097        1,097
+4     ``scan_in[4]``, ``scan_out[4]``  1,096        1,096        1,096
+5     ``scan_in[5]``, ``scan_out[5]``  1,096        1,096        1,096
+6     ``scan_in[6]``, ``scan_out[6]``  1,096        1,096        1,096
+7     ``scan_in[7]``, ``scan_out[7]``  1,096        1,096        1,096
+Total                                  8,772        8,776        8,776
+===== ================================ ============ ============ ============
+
+Chain 2 also holds the lockup latch, between its last ``clk`` flop and its ``apb_clk`` flops.
+
 During shift, ``scan_en`` has the 4 ns input budget of the shift constraints, counted like every budget from the mean clock arrival at the port registers. After a rising edge of the tester clock it must keep its old value at least until that arrival, and it must be valid at most 4 ns after it. The layout gives the paths from ``scan_en`` two core cycles, so no rising edge of ``clk`` or ``apb_clk`` may reach the block within 2,222 ps after ``scan_en`` changes. A change inside the 4 ns budget keeps that at the 10 ns shift period, since the next edge is then more than 5 ns away. The scan shift simulation asserts this rule at every clock edge (Umangite-MRE checks, Scan shift).
 
 Floorplan
@@ -602,3 +620,57 @@ RTL freeze
 
 The RTL is frozen as of the change that stops the LAG tables and the idle credit stages with the clock (commit bdbfe14). At that point the testbench covered 99.3% of the RTL's lines and 98.9% of its branches and caught 29 of 30 mutants and 18 of 20 in control logic, and the routed layout met setup and hold. Any later change to ``rtl/`` needs a reason from a report, a review or a failing test, and goes through the design review table.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds four sticky flags to ``STATUS`` bits 6:3, one for each quadrant's drop of a copy (``u_tables.dropped[3:0]``, Umangite-MRE interface, Table access over APB). The change is a handful of gates and four flops, so we do not lay the block out again. Both signed-off 1.0 layouts, the base and revision B, are patched by a functional ECO, and each patched layout is signed off as release 1.1 of its revision.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The 1.0 layouts are rebuilt from committed files. The layout flow lays out the kept 1.0 netlist ``release/1.0/mre.v``, not the present RTL's synthesis. Its SHA-256 is in ``release/1.0/SHA256SUMS`` and is checked before the file is copied into the build folder, so ``make final`` and ``make eco`` give the signed-off 1.0 layouts of both revisions byte for byte. Before it starts, the ECO checks each revision's 1.0 final DEF against the SHA-256 kept for it in ``eco/eco2_start.sha256``, so it can't patch a layout that differs from the signed-off one. The present RTL's synthesis (``make synth``) is used to find the patch, in the equivalence proofs and as sign-off's synthesized netlist.
+
+The patch is the logic that the present synthesis has and the 1.0 netlist lacks. It holds the four flag flops (``eco2_dropped_0`` to ``eco2_dropped_3``, scan flops) and the gates that set and clear them and put them on the read data of ``STATUS``. The read-data registers of bits 6:3 are reconnected to the new gates. The patch reuses nets that the 1.0 netlist already has, and the patch of release 1.1 removes no cell. New cells are named ``eco2_*``, and buffers that the ECO's timing repair adds ``eco2_buf_*``.
+
+What the ECO may change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ==============================================================================================
+Item                 Rule
+==================== ==============================================================================================
+Cells                The patch's cells and repair buffers are added in free sites. No existing cell moves.
+                     A cell may be removed only when the patch lists it as replaced.
+Clock tree           No clock buffer or clock gate is added, removed, resized or moved. Each new flop's clock pin
+                     joins an existing leaf net that also clocks a ``u_tables.status`` flop.
+Wiring               The patch's nets, the reconnected nets and the leaf nets that gain a sink are routed again.
+                     Every other net keeps its wires.
+Scan                 The new flops are stitched into one chain, the other chains stay as they are.
+Ports, pins, outline Unchanged, and revision B keeps link 3 on the south edge.
+==================== ==============================================================================================
+
+Bounds
+~~~~~~
+
+Each revision is compared with its own 1.0 layout. Placed cells are the standard cells without taps, fill, decap and macros, as sign-off counts them. The 1.0 base layout has 46,329 (Size), so the change bound allows 231 cells. A new clock pin adds load to its leaf and moves the arrival at every sink on that leaf, so the arrival bound limits which leaves can take a new flop.
+
+================================================= ================================================= ==========================
+Bound                                             Limit                                             Judged by
+================================================= ================================================= ==========================
+Cells added, moved or resized                     at most 0.5% of the 1.0 layout's placed cells     sign-off goal
+                                                                                                    ``eco2_changed_pct``,
+                                                                                                    ``make eco2-checks``
+Cells removed                                     only those that the patch lists (none in 1.1)     sign-off frozen and goal
+                                                                                                    ``cells_removed``,
+                                                                                                    ``make eco2-checks``
+Clock buffers and gates                           unchanged                                         sign-off frozen,
+                                                                                                    ``make eco2-checks``
+Clock arrival at every existing sink, SS and FF   within 1 ps of 1.0                                ``make eco2-checks``
+New flops' clock pins                             on a leaf that clocks a ``u_tables.status`` flop  ``make eco2-checks``
+Ports, pins, pin order, outline                   unchanged                                         sign-off frozen
+Scan chains                                       eight, the new flops in one, every chain shifts   ``make eco2-checks``
+Function                                          ECO netlist equivalent to the present RTL         ``make eco2-equiv``,
+                                                                                                    sign-off equiv
+Latency and rates                                 the Targets table                                 sign-off goals
+================================================= ================================================= ==========================
+
+Revision B's own bounds still hold between the two release 1.1 layouts: link 3's pins on the south edge with the 590 ps and 555 ps budgets in its constraints, at most 3% of the base's placed cells added, moved or resized and none removed, and clock arrivals within 1 ps of the base's. Sign-off's frozen check of revision B now starts from revision B's own 1.0 layout, so ``make eco-checks`` judges these bounds. Each check is described in the checks page (Umangite-MRE checks).

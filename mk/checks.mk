@@ -31,13 +31,19 @@ CLOCK_CORNERS ?= SS FF
 # tree on the synthesized and placed design. Each check runs even when
 # another fails, and any failure fails the target.
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-FINAL_DIR = $(MRE_BUILD)/final
+
+# The final design is release 1.1's: the 1.0 layout with the ECO, which has
+# its own chain description. The ECO keeps no routed database before fill,
+# so the count reads the final DEF, whose fill and decap cells the script
+# leaves out. On the 1.0 layout both DEFs give 51,348.
+FINAL_DIR = $(CURDIR)/build/mre_eco2/final
+FINAL_CHAINS = $(CURDIR)/build/mre_eco2/scan/chains.json
 
 checks: $(FINAL_DIR)/mre.def
 	@status=0; \
 	$(CHECKS_MAKE) xcheck vt-share scan-shift XCHECK_NETLIST=$(FINAL_DIR)/mre.v VT_DESIGN=$(FINAL_DIR)/mre.def \
-	  SCAN_NETLIST=$(FINAL_DIR)/mre.v || status=1; \
-	$(CHECKS_MAKE) instance-count COUNT_DEF=$(CHECKS_BUILD)/def/5_2_route.def || status=1; \
+	  SCAN_NETLIST=$(FINAL_DIR)/mre.v SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
+	$(CHECKS_MAKE) instance-count COUNT_DEF=$(FINAL_DIR)/mre.def || status=1; \
 	$(CHECKS_MAKE) idle-power POWER_NETLIST=$(FINAL_DIR)/mre.v POWER_CORNER=SS POWER_SPEF=$(FINAL_DIR)/mre_slow.spef \
 	  || status=1; \
 	$(CHECKS_MAKE) clock-report CLOCK_DEF=$(FINAL_DIR)/mre.def CLOCK_SPEF_SS=$(FINAL_DIR)/mre_slow.spef \

@@ -18,7 +18,7 @@ ECO_CORNERS = slow fast
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_BUILD)/orfs MRE_FUNC_SDC=$(CURDIR)/$(ECO_FUNC_SDC) NUM_CORES=4
 ECO_ROUTE_ORFS = $(ECO_ORFS) NUM_CORES=8
 
-.PHONY: eco eco-views eco-checks eco-equiv eco-revb test-eco-checks
+.PHONY: eco eco-views eco-revb test-eco-checks
 
 eco: $(ECO_FINAL)/mre.def
 eco-views: $(ECO_VIEWS)/mre.lef
@@ -153,30 +153,9 @@ $(ECO_VIEWS)/mre.lef: $(ECO_STAMPS)/views.sha
 	done
 	ls $(ECO_VIEWS)
 
-# Own checks of revision B: pin sides and budgets, instance changes, and the
-# clock arrivals against the base at each corner
-eco-checks: $(ECO_FINAL)/mre.def
-	$(PYTHON) scripts/eco_pins.py --base-def $(ECO_BASE)/mre.def --def $(ECO_FINAL)/mre.def --sdc $(ECO_FUNC_SDC)
-	$(PYTHON) scripts/eco_changes.py $(ECO_BASE)/mre.def $(ECO_FINAL)/mre.def
-	$(PYTHON) scripts/eco_clocks.py --work $(ECO_BUILD)/checks/clocks \
-	  --base-def $(ECO_BASE)/mre.def --base-sdc constraints/mre_func.sdc \
-	  --base-spef $(foreach corner,$(ECO_CORNERS),$(ECO_BASE)/mre_$(corner).spef) \
-	  --eco-def $(ECO_FINAL)/mre.def --eco-sdc $(ECO_FUNC_SDC) \
-	  --eco-spef $(foreach corner,$(ECO_CORNERS),$(ECO_FINAL)/mre_$(corner).spef)
-
-# Equivalence of the ECO netlist with the RTL: the rule of tools/tools.mk,
-# with the ECO netlist where it takes the placed one and the base's
-# synthesized netlist and hints beside it. Inputs are copied only when their
-# content changes, so the proof is not redone for nothing.
-ECO_EQUIV_INPUTS = $(ECO_BUILD)/equiv_inputs
-eco-equiv: $(ECO_FINAL)/mre.def
-	mkdir -p $(ECO_EQUIV_INPUTS)/place $(ECO_EQUIV_INPUTS)/synth
-	cmp -s $(ECO_FINAL)/mre.v $(ECO_EQUIV_INPUTS)/place/mre.v || cp $(ECO_FINAL)/mre.v $(ECO_EQUIV_INPUTS)/place/mre.v
-	cmp -s $(MRE_BUILD)/synth/mre.v $(ECO_EQUIV_INPUTS)/synth/mre.v || cp $(MRE_BUILD)/synth/mre.v $(ECO_EQUIV_INPUTS)/synth/mre.v
-	diff -rq $(MRE_BUILD)/synth/hints $(ECO_EQUIV_INPUTS)/synth/hints > /dev/null 2>&1 \
-	  || { rm -rf $(ECO_EQUIV_INPUTS)/synth/hints; cp -r $(MRE_BUILD)/synth/hints $(ECO_EQUIV_INPUTS)/synth/hints; }
-	$(MAKE) --no-print-directory -f tools/tools.mk $(ECO_BUILD)/equiv/pass \
-	  MRE_BUILD=$(ECO_EQUIV_INPUTS) EQUIV_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(RTL_FILES)"
+# Revision B's own checks against the base and the equivalence of its
+# netlist are made on the release 1.1 layouts (mk/eco2_checks.mk), since
+# revision B's 1.0 netlist no longer matches the RTL.
 
 # Every check of revision B must fail on its bad input in tests/cases.
 test-eco-checks:

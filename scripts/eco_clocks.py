@@ -2,6 +2,7 @@
 """Clock arrivals and clock cells of an ECO against its base, at the slow and fast corners."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -14,8 +15,9 @@ ARRIVALS_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cloc
 CORNERS = {"slow": "SS", "fast": "FF"}
 ARRIVALS = ("late rise", "late fall", "early rise", "early fall")
 
-# Clock wires are held through the ECO, so arrivals can only move by the
-# coupling of new neighbouring wires and by rounding in the extraction. A
+# Clock wires are held through an ECO, but for the leaves that gain a new
+# register, so arrivals can only move by the load of the new clock pins, the
+# coupling of new neighbouring wires and rounding in the extraction. A
 # picosecond is under 0.1% of the period and a tenth of the finest step of
 # the tree's buffers.
 TOLERANCE_PS = 1.0
@@ -40,10 +42,20 @@ def read_arrivals(path):
     return pins, cells
 
 
-def compare(label, base_path, eco_path, tolerance):
+def compare(label, base_path, eco_path, tolerance, new_sinks=(), leaf=None):
     base_pins, base_cells = read_arrivals(base_path)
     eco_pins, eco_cells = read_arrivals(eco_path)
     faults = []
+
+    # Clock pins of the ECO's new registers may join the tree, on a leaf
+    # that the check below names. Every pattern must match one of them.
+    added = sorted(set(eco_pins) - set(base_pins))
+    allowed = [name for name in added if any(fnmatch.fnmatchcase(instance_of(name), pattern) for pattern in new_sinks)]
+    for pattern in new_sinks:
+        if not any(fnmatch.fnmatchcase(instance_of(name), pattern) for name in allowed):
+            faults.append(f"no new clock pin of {pattern}")
+    if leaf:
+        faults += leaf(allowed, eco_pins, eco_cells)
 
     for name in sorted(set(base_cells) - set(eco_cells)):
         faults.append(f"clock cell {name} removed")
@@ -55,7 +67,7 @@ def compare(label, base_path, eco_path, tolerance):
             faults.append(f"clock cell {name} resized from {base_master} to {eco_master}")
         if base_place != eco_place:
             faults.append(f"clock cell {name} moved from {' '.join(base_place)} to {' '.join(eco_place)}")
-    for name in sorted(set(base_pins) ^ set(eco_pins)):
+    for name in sorted((set(base_pins) ^ set(eco_pins)) - set(allowed)):
         faults.append(f"clock pin {name} {'lost' if name in base_pins else 'added'}")
 
     worst, worst_pin, worst_kind, over = 0.0, "", "", 0
@@ -73,6 +85,8 @@ def compare(label, base_path, eco_path, tolerance):
 
     print(f"eco_clocks {label}: {len(eco_pins)} clock pins, {len(eco_cells)} clock cells; largest change "
           f"{worst:.3f} ps" + (f" ({worst_kind} at {worst_pin})" if worst_pin else ""))
+    if allowed:
+        print(f"eco_clocks {label}: {len(allowed)} new clock pins allowed: {', '.join(allowed)}")
     for fault in faults:
         print(f"eco_clocks {label}: {fault}")
     print(f"eco_clocks {label}: {'PASS' if not faults else 'FAIL'}, {over} pins over {tolerance} ps")
@@ -87,6 +101,82 @@ def clock_wiring(path):
         raise InputError(f"DEF {path}: no NETS section")
     entries = (chunk for chunk in re.split(r"(?m)^(?=    - )", section.group(1)) if chunk.strip())
     return {chunk.split()[1]: chunk for chunk in entries if "+ USE CLOCK" in chunk}
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def clock_connections(path):
+    """Instance pins on each clock net of a DEF, by net name."""
+    nets = {}
+    for name, entry in clock_wiring(path).items():
+        head = re.split(r"\s\+ ", entry, maxsplit=1)[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
+    return nets
+
+
+def leaf_check(base_def, eco_def, reference, tree):
+    """A check that each new clock pin is on a leaf net of the base that clocks a REFERENCE register too.
+
+    A leaf net is one whose only clock cell is its driver. With TREE, the
+    leaf may be any leaf below the same clock gate or port as a REFERENCE
+    register's, up through the buffers of the tree. The clock cells, and
+    which of their pins are inputs, are those of the ECO's arrival file."""
+    base_nets, eco_nets = clock_connections(base_def), clock_connections(eco_def)
+    net_of = {f"{instance}/{pin}": name for name, pins in eco_nets.items() for instance, pin in pins}
+    base_net_of = {f"{instance}/{pin}": name for name, pins in base_nets.items() for instance, pin in pins}
+
+    def root(net, clock_pins, clock_cells):
+        for _ in range(len(base_nets)):
+            drivers = [instance for instance, pin in base_nets[net]
+                       if instance in clock_cells and f"{instance}/{pin}" not in clock_pins]
+            if len(drivers) != 1 or not clock_cells[drivers[0]][0].startswith("BUF"):
+                return net
+            inputs = [name for name in clock_pins if instance_of(name) == drivers[0] and name in base_net_of]
+            if len(inputs) != 1:
+                return net
+            net = base_net_of[inputs[0]]
+        raise InputError(f"DEF {base_def}: the clock nets form a loop at {net}")
+
+    def check(new_pins, clock_pins, clock_cells):
+        faults = []
+        roots = None
+        for pin in new_pins:
+            net = net_of.get(pin)
+            if net is None:
+                faults.append(f"new clock pin {pin} is on no clock net of {eco_def}")
+                continue
+            if net not in base_nets:
+                faults.append(f"new clock pin {pin} is on {net}, which the base does not have")
+                continue
+            base_instances = {instance for instance, _ in base_nets[net]}
+            drivers = sorted({instance for instance, _ in eco_nets[net]} & set(clock_cells))
+            base_drivers = sorted(base_instances & set(clock_cells))
+            leaf = len(drivers) == 1 and drivers == base_drivers
+            if not leaf:
+                faults.append(f"new clock pin {pin} is on {net}, which is no leaf of the base "
+                              f"(clock cells {', '.join(drivers) or 'none'})")
+            if tree:
+                if roots is None:
+                    roots = {root(name, clock_pins, clock_cells) for name, pins in base_nets.items()
+                             if any(fnmatch.fnmatchcase(instance, reference) for instance, _ in pins)}
+                top = root(net, clock_pins, clock_cells)
+                joined = top in roots
+                where = f"in the tree of {top} with {reference}"
+                if not joined:
+                    faults.append(f"new clock pin {pin} is on {net}, in the tree of {top}, which clocks no "
+                                  f"{reference} register")
+            else:
+                joined = any(fnmatch.fnmatchcase(instance, reference) for instance in base_instances)
+                where = f"with {reference}"
+                if not joined:
+                    faults.append(f"new clock pin {pin} is on {net}, which clocks no {reference} register")
+            if leaf and joined:
+                print(f"eco_clocks: new clock pin {pin} on leaf {net} {where}, driven by {drivers[0]}")
+        return faults
+
+    return check
 
 
 def dump(def_file, sdc, spef, corner, platform, out_path):
@@ -117,11 +207,23 @@ def main():
     parser.add_argument("--arrivals", nargs=2, metavar=("BASE", "ECO"),
                         help="compare two arrival files as written by clock_arrivals.tcl, and run nothing")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="largest change in ps")
+    parser.add_argument("--new-sinks", nargs="+", default=[], metavar="PATTERN",
+                        help="instances whose clock pins the ECO adds; each must join an existing leaf net")
+    parser.add_argument("--leaf-of", metavar="PATTERN",
+                        help="register that the leaf net of every new clock pin must clock too")
+    parser.add_argument("--tree", action="store_true",
+                        help="let a new clock pin join any leaf below the gate or port that clocks the "
+                             "--leaf-of register")
     args = parser.parse_args()
 
     def check():
+        leaf = None
+        if args.new_sinks:
+            if not (args.leaf_of and args.base_def and args.eco_def):
+                raise InputError("--new-sinks needs --leaf-of, --base-def and --eco-def")
+            leaf = leaf_check(args.base_def, args.eco_def, args.leaf_of, args.tree)
         if args.arrivals:
-            return compare("arrivals", *args.arrivals, args.tolerance)
+            return compare("arrivals", *args.arrivals, args.tolerance, args.new_sinks, leaf)
         needed = ("base_def", "base_sdc", "base_spef", "eco_def", "eco_sdc", "eco_spef", "work")
         missing = [name for name in needed if getattr(args, name) is None]
         if missing:
@@ -145,7 +247,7 @@ def main():
             for side, (process, log_path, out_path) in runs.items():
                 if process.wait() != 0 or not os.path.exists(out_path):
                     raise InputError(f"clock arrivals of the {side} at the {corner} corner failed, see {log_path}")
-            passed = compare(corner, runs["base"][2], runs["eco"][2], args.tolerance) and passed
+            passed = compare(corner, runs["base"][2], runs["eco"][2], args.tolerance, args.new_sinks, leaf) and passed
         return passed
 
     run_check("eco_clocks", check)
