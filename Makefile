@@ -214,6 +214,13 @@ readme-picture: $(FINAL)/mre.def
 	  MRE_PICTURE_PIXELS=420 $(PICTURE) flow/picture.tcl > $(MRE_BUILD)/readme/picture.log 2>&1 || { tail -20 $(MRE_BUILD)/readme/picture.log; exit 1; }
 	cp $(MRE_BUILD)/readme/mre_routing.png runs/mre_layout.png
 
+# The final layout without wiring, its cells coloured by unit and its macros
+# named, committed as runs/mre_units.png
+unit-picture: $(FINAL)/mre.def scripts/unit_picture.py
+	mkdir -p $(MRE_BUILD)/readme
+	$(PYTHON) scripts/unit_picture.py $(FINAL)/mre.def --lef-dir $(PLATFORM_DIR)/lef --out $(MRE_BUILD)/readme/mre_units.png
+	cp $(MRE_BUILD)/readme/mre_units.png runs/mre_units.png
+
 # Pin positions of both revisions, generated into the integration notes'
 # pin page from the final DEFs
 pin-list: $(FINAL)/mre.def $(ECO_FINAL)/mre.def scripts/pin_list.py
