@@ -23,9 +23,11 @@ Make target        Script                         What it measures              
                                                   delay and skew of each clock, each root gate's        every clock-net pin within the clock
                                                   subtree, the port registers and the macros, and       transition limit; every section found; the
                                                   the slew on every clock-net pin                       rest is reported
+``macro-clock-     ``scripts/macro_clock_slack``  Arrival at each macro clock pin beside the worst      Every macro and clock pin found, with a setup
+slack``            ``.tcl``                       setup slack into and out of the macro, at SS          path on each side; the rest is reported
 ================== ============================== ===================================================== =============================================
 
-``make checks`` runs all six on the final design, as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
+``make checks`` runs all seven on the final design, as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
 
 Inputs
 ------
@@ -90,7 +92,9 @@ Arrivals are the nominal late rising arrivals at the clock pins. For each clock 
 
 The timer does not hold clock pins to ``set_max_transition -clock_path``, so the report reads that limit from the constraints' text and checks the slew of every pin on the nets that the DEF marks as clock nets against it, drivers and macro clock pins included.
 
-The report fails when a root gate's enable slack is negative or has no setup check, when a clock-net pin is over the clock transition limit or the constraints set none, when no root gate is found or one is not on the first level, when a clock has no tree or reaches no register, and when the port register, macro or subtree section is empty. Every reason is printed before it exits.
+Macro clock pins are the pins that the macros' Liberty views mark as clocks, so the register files count with their read and their write clock (19 pins in all). Each is listed with its arrival.
+
+The report fails when a root gate's enable slack is negative or has no setup check, when a macro has no Liberty view or no clock pin, when a macro clock pin is on no net or on a net that carries no clock, when a clock-net pin is over the clock transition limit or the constraints set none, when no root gate is found or one is not on the first level, when a clock has no tree or reaches no register, and when the port register, macro or subtree section is empty. Every reason is printed before it exits.
 
 Bad inputs
 ----------
@@ -116,4 +120,8 @@ mended short chain                                        core cycles that the l
 ``clock_gate_short_period.sdc``                           setup (the same DEF with ``clock_gated.sdc`` at 1,111 ps passes)
 ``clock_gated.def`` with            ``clock_report.tcl``  A clock transition limit of 1 ps, which no clock edge meets, and
 ``clock_gated_slow_edge.sdc``                             constraints that set no clock transition limit at all
+``clock_regfile_open.def``          ``clock_report.tcl``  A register file's write clock left off its net, and in a second
+                                                          case put on a data net (``clock_regfile.def`` passes)
+``macro_slack_no_read.def``         ``macro_clock_slack`` A macro whose read side has no setup path (``macro_slack.def``
+                                    ``.tcl``              passes)
 =================================== ===================== ================================================================

@@ -386,23 +386,59 @@ Mean arrival of ``clk`` at the registers, FF     none                        224
 Mean arrival of ``apb_clk`` at the registers, SS none                        151.5 ps         Run 15, budget script
 ================================================ =========================== ================ ============================
 
-The clock report gives the insertion delay and skew of each group of sinks from nominal late arrivals, without the derates. Run 15's figures are:
+The clock report gives the insertion delay and skew of each group of sinks from nominal late arrivals, without the derates. Run 15's figures are below. The macro row counts all 19 macro clock pins and comes from the clock report on Run 16's layout, which is Run 15's. Until then the report took a macro pin only where the timer saw a register clock, which leaves out the register files' write clocks because they launch nothing, so it read 14 pins with means of 437.3 and 229.2 ps.
 
 ========================== ===== ========================== ======== ========================== ========
 Sinks                      Count Insertion delay, SS (ps)   Skew, SS Insertion delay, FF (ps)   Skew, FF
 ========================== ===== ========================== ======== ========================== ========
 ``clk`` registers          8,695 420.1 to 473.3, mean 438.2 53.2     217.2 to 243.3, mean 229.7 26.1
 ``clk`` port registers     412   427.8 to 448.9, mean 437.8 21.1     222.8 to 239.2, mean 232.5 16.3
-``clk`` macros             14    378.7 to 544.1, mean 437.3 165.4    195.0 to 282.2, mean 229.2 87.2
+``clk`` macros             19    378.7 to 544.1, mean 434.6 165.4    195.0 to 282.2, mean 228.9 87.2
 ``apb_clk`` registers      93    149.8 to 159.8, mean 156.2 10.0     75.8 to 81.2, mean 79.7    5.4
 ``apb_clk`` port registers 84    150.8 to 159.8, mean 156.6 9.0      77.0 to 81.2, mean 80.0    4.2
 ========================== ===== ========================== ======== ========================== ========
 
 The macros spread furthest. Flood bank 0, whose buffer is fed through a repeater 88.2 um from its net's driver, is latest at 544.1 ps at SS, about 100 ps after the mean of the resolver's tree (445.5 ps). The group 1 bitmap bank is earliest at 378.7 ps. Sign-off's setup and hold checks include these arrivals.
 
-Sign-off's clock skew is the spread of all ``clk`` register sinks at SS, midway between early and late latency. It fell from 72.5 ps in Run 14 to 44.8 ps in Run 15. Sign-off does not name the sinks at its two ends. In the clock report the latest register is still ``u_resolver.queue[227]`` (473.3 ps), five buffers below the resolver's root gate, and the earliest is the lockup latch ``scan_lockup_2`` (420.1 ps). The repeaters are the only change to the layout flow since Run 14. The first net of the resolver's tree, which leads to that register, now ends at four repeaters halfway to the macro buffers that it reached in Run 14, so it carries about half the wire to them. The spread costs nothing that sign-off judges, since the port registers stay within 19.6 ps of their mean and Run 15 meets setup by 87.2 ps at SS and hold by 30.0 ps at SS and 8.8 ps at FF. Sign-off's port skew figure reads 32.2 ps only because it is the worst of both modes, and in shift mode every scan register counts as a port register, against a bar of 500 ps.
+Sign-off's clock skew is the spread of all ``clk`` register sinks at SS, midway between early and late latency. It fell from 72.5 ps in Run 14 to 44.8 ps in Run 15. Its latest sink is ``u_resolver.queue[227]`` (463.8 ps), five buffers below the resolver's root gate, and its earliest ``u_release.live[1]`` (419.0 ps), as its clocks check lists them. The clock report counts the same 8,695 pins but reads 53.2 ps, for three reasons. It reads the flow's SPEF rather than sign-off's own extraction (2.5 ps). It takes the late arrival rather than the midpoint between early and late with the derates (3.9 ps), and the early edge is earlier even without derates, because the timer loads it with the low end of each pin's capacitance range. It also takes the lockup latch ``scan_lockup_2`` at its rising arrival (420.1 ps), where sign-off takes its falling edge (2.0 ps). With all three changed in turn, our timer gives 44.763 ps, exactly sign-off's figure (Run 16). The repeaters are the only change to the layout flow since Run 14. The first net of the resolver's tree, which leads to ``u_resolver.queue[227]``, now ends at four repeaters halfway to the macro buffers that it reached in Run 14, so it carries about half the wire to them. The spread costs nothing that sign-off judges, since the port registers stay within 19.6 ps of their mean and Run 15 meets setup by 87.2 ps at SS and hold by 30.0 ps at SS and 8.8 ps at FF. Sign-off's port skew figure reads 32.2 ps only because it is the worst of both modes, and in shift mode every scan register counts as a port register, against a bar of 500 ps.
 
 The timer does not judge ``set_max_transition -clock_path``. It holds every pin, clock pins included, to the 160 ps data limit, so neither its slew report nor sign-off's electrical slew items, which read against 160 ps, can show a clock pin over 85 ps. The clock report checks the clock limit instead. It reads the limit from the constraints and the slew of every pin on the DEF's clock nets (Umangite-MRE checks, Clock report). On Run 15 it read 12,161 pins. The worst was 63.6 ps at SS, at ``clkbuf_3_3__f__09599_/A`` in quadrant 1's tree, and 47.9 ps at FF, so the limit is met.
+
+Macro clock arrivals
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives each macro clock pin's arrival beside the worst setup slack on either side of the macro. The input side is the paths that end at the pins that the clock pin checks (address, data and enables), and the output side the paths from its read data into registers. A write clock launches nothing, so it has no output side. Arrivals are nominal late rising arrivals, as in the clock report, and the offset is taken from the mean over the registers of the same root gate. Slacks are with the constraints' derates. The macro buffer hangs on the net named in the last column, either directly or through a repeater. The figures are from ``make macro-clock-slack`` (``scripts/macro_clock_slack.tcl``) on Run 16's final DEF and slow SPEF at SS. Run 16's layout is Run 15's.
+
+============================== ============ ============ =========== =========== ============ ===============================
+Clock pin                      Arrival (ps) Subtree mean Offset (ps) Input slack Output slack Hangs on
+                                            (ps)                     (ps)        (ps)
+============================== ============ ============ =========== =========== ============ ===============================
+Quadrant 0 queue file ``rclk`` 459.2        440.5        +18.7       790.6       391.7        level 2 net
+Quadrant 0 queue file ``wclk`` 459.1        440.5        +18.6       212.6                    level 2 net
+Quadrant 1 queue file ``rclk`` 442.3        442.7        -0.4        707.0       350.9        level 2 net, repeater
+Quadrant 1 queue file ``wclk`` 442.9        442.7        +0.2        116.7                    level 2 net, repeater
+Quadrant 2 queue file ``rclk`` 438.8        430.0        +8.7        646.3       411.1        level 2 net, repeater
+Quadrant 2 queue file ``wclk`` 438.8        430.0        +8.8        185.2                    level 2 net, repeater
+Quadrant 3 queue file ``rclk`` 394.2        431.6        -37.4       681.8       543.4        level 2 net
+Quadrant 3 queue file ``wclk`` 394.1        431.6        -37.5       313.4                    level 2 net
+Flood bank 0                   544.1        445.6        +98.5       390.8       204.4        level 3 net, repeater
+Flood bank 1                   538.2        445.6        +92.6       487.8       222.1        level 3 net, repeater
+Flood bank 2                   481.2        445.6        +35.6       461.6       176.1        level 3 net
+Flood bank 3                   380.2        445.6        -65.4       293.3       262.0        resolver root net, repeater
+Group 0 bitmap bank            394.5        445.6        -51.1       290.2       308.7        resolver root net, repeater
+Group 0 record bank            388.2        445.6        -57.4       358.0       292.0        resolver root net, repeater
+Group 1 bitmap bank            378.7        445.6        -66.9       353.9       317.4        resolver root net, repeater
+Group 1 record bank            395.3        445.6        -50.3       487.7       279.0        level 2 net
+Isolation file ``rclk``        399.9        445.6        -45.7       423.1       416.2        leaf net
+Isolation file ``wclk``        400.8        445.6        -44.8       458.3                    leaf net
+Node memory                    487.1        434.9        +52.2       122.0       704.7        level 6 net, repeater
+============================== ============ ============ =========== =========== ============ ===============================
+
+None of these arrivals was aimed for. The clock tree step (``flow/post_cts.tcl``) decides only where a macro buffer hangs, on the net one level above the leaf nearest the pin. The repeater is added when that net's driver is more than 45 um away, for the sake of the edge rate. Nothing then compares the macro's arrival with its registers', so the offsets are left as they fell, and the depth of the chosen net decides them. The queue files of quadrants 0 to 2 land within 19 ps of their registers' mean, while quadrant 3's, on a level 2 net of its own tree as well, is 37 ps early. Four of the resolver's macros are nearest to a leaf that sits right under the resolver's root net. Their buffers therefore hang on that root net and run 51 to 67 ps early, repeater and all. Flood banks 0 and 1 hang on a level 3 net whose six registers below already see the clock at 473.1 ps on average. Behind repeaters 88.2 and 45.0 um from that net's driver, they come 93 to 99 ps late.
+
+At present the offsets cost no setup margin. A late macro clock gives time to the paths into the macro and takes it from the paths out of it, and an early one the reverse. Every slack in the table is 116.7 ps or more, against the design's worst setup slack of 87.2 ps. The tightest sides are the write paths from the copy router into quadrant 1's queue file (116.7 ps) and the inputs of the node memory (122.0 ps). The node memory's clock is 52 ps late, which favours that side. Hold into and out of the macros is not in the table. Sign-off's hold checks include it, and the design meets hold by 8.8 ps at FF.
+
+The tree is not changed in this release. The next step would be to choose each macro buffer's net by arrival rather than by distance, taking the tree net whose arrival plus the buffer's and repeater's delay comes nearest the mean of the registers that the macro exchanges data with. The clock report could then hold every macro clock pin to a bound around its subtree mean. Where one side of a macro is tight, as the node memory's inputs are, its offset could instead be chosen on purpose.
 
 Budgets
 -------

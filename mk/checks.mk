@@ -25,7 +25,8 @@ CLOCK_CORNERS ?= SS FF
 # Parasitics of a routed design at each corner, as CLOCK_SPEF_SS and
 # CLOCK_SPEF_FF; without them the placement is estimated.
 
-.PHONY: checks checks-early xcheck vt-share instance-count scan-shift idle-power clock-report test-checks
+.PHONY: checks checks-early xcheck vt-share instance-count scan-shift idle-power clock-report macro-clock-slack \
+  test-checks
 
 # Every check on the final design, and the five that run before the clock
 # tree on the synthesized and placed design. Each check runs even when
@@ -42,6 +43,8 @@ checks: $(FINAL_DIR)/mre.def
 	  || status=1; \
 	$(CHECKS_MAKE) clock-report CLOCK_DEF=$(FINAL_DIR)/mre.def CLOCK_SPEF_SS=$(FINAL_DIR)/mre_slow.spef \
 	  CLOCK_SPEF_FF=$(FINAL_DIR)/mre_fast.spef || status=1; \
+	$(CHECKS_MAKE) macro-clock-slack MACRO_SLACK_DEF=$(FINAL_DIR)/mre.def MACRO_SLACK_SPEF=$(FINAL_DIR)/mre_slow.spef \
+	  || status=1; \
 	exit $$status
 
 checks-early:
@@ -96,6 +99,22 @@ endef
 clock-report: $(CLOCK_DEF)
 	@mkdir -p $(CHECKS_BUILD)/clock
 	@status=0; $(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner))) exit $$status
+
+# Clock arrival and setup slack at each macro clock pin, on the final layout at SS
+MACRO_SLACK_DEF ?= $(FINAL_DIR)/mre.def
+MACRO_SLACK_SPEF ?= $(FINAL_DIR)/mre_slow.spef
+
+macro-clock-slack: $(MACRO_SLACK_DEF) $(MACRO_SLACK_SPEF)
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@MRE_DEF=$(MACRO_SLACK_DEF) MRE_SDC=$(CLOCK_SDC) MRE_SPEF=$(MACRO_SLACK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MRE_CORNER=SS $(CHECK_OPENROAD) scripts/macro_clock_slack.tcl > $(CHECKS_BUILD)/clock/macro_slack.log 2>&1; \
+	status=$$?; \
+	if grep -q '^Macro clock pins at' $(CHECKS_BUILD)/clock/macro_slack.log; then \
+	  sed -n '/^Macro clock pins at/,/^macro_clock_slack: [A-Z]* at corner/p' $(CHECKS_BUILD)/clock/macro_slack.log; \
+	else \
+	  tail -5 $(CHECKS_BUILD)/clock/macro_slack.log; \
+	fi; \
+	exit $$status
 
 # Every check must fail on its bad input in tests/cases.
 test-checks:

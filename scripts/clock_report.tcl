@@ -123,11 +123,46 @@ foreach pin [all_registers -clock_pins] {
   dict set arrival $name [get_property $pin arrival_max_rise]
   dict set register [get_full_name [get_cells -of_objects $pin]] $name
 }
+
+# Macro clock pins are the pins that a macro's Liberty view marks as clocks.
+# The timer takes only a pin with a clock-to-output arc for a register clock,
+# and that leaves out a register file's write clock (wclk), which has setup
+# and hold checks only.
 set macro_pin {}
-foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory == 1" *] -filter "is_register_clock == 1"] {
-  dict set macro_pin [get_full_name $pin] 1
+set macro_rows {}
+foreach cell [get_cells *] {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  if { ![$master isBlock] } { continue }
+  set cell_name [get_full_name $cell]
+  set library_cell [get_lib_cells -quiet -of_objects $cell]
+  if { $library_cell eq "" } {
+    finding "macro $cell_name ([$master getName]) has no Liberty view"
+    continue
+  }
+  set clock_ports [get_lib_pins -quiet -of_objects $library_cell -filter "is_clock == 1"]
+  if { [llength $clock_ports] == 0 } {
+    finding "macro $cell_name ([$master getName]) has no clock pin in its Liberty view"
+    continue
+  }
+  foreach port $clock_ports {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == [get_property $port name]"]
+    set pin_name "$cell_name/[get_property $port name]"
+    # The timer gives NULL for the net of an unconnected pin.
+    set net [expr { $pin eq "" ? "" : [get_nets -quiet -of_objects $pin] }]
+    if { $net eq "NULL" } { set net "" }
+    set clocks [expr { $net eq "" ? {} : [lmap clock [get_property $pin clocks] { get_full_name $clock }] }]
+    if { $net eq "" } {
+      finding "macro clock pin $pin_name is on no clock net (it has no net)"
+    } elseif { [llength $clocks] == 0 } {
+      finding "macro clock pin $pin_name is on no clock net ([get_full_name $net] carries no clock)"
+    } else {
+      dict set macro_pin $pin_name $clocks
+      dict set arrival $pin_name [get_property $pin arrival_max_rise]
+    }
+    lappend macro_rows [list $pin_name [$master getName] $clocks]
+  }
 }
-if { [dict size $macro_pin] == 0 } { finding "no macro clock pin found" }
+if { [llength $macro_rows] == 0 } { finding "no macro clock pin found" }
 
 # Port registers: the first registers behind an input and ahead of an
 # output. The walk goes through port buffers and the hold buffers that
@@ -242,12 +277,27 @@ foreach clock [all_clocks] {
   set at_ports {}
   foreach pin $pins {
     set pin_name [get_full_name $pin]
-    if { [dict exists $macro_pin $pin_name] } { lappend macros $pin_name } else { lappend registers $pin_name }
+    if { ![dict exists $macro_pin $pin_name] } { lappend registers $pin_name }
     if { [dict exists $port_pin $pin_name] } { lappend at_ports $pin_name }
+  }
+  dict for { pin_name clocks } $macro_pin {
+    if { $name in $clocks } { lappend macros $pin_name }
   }
   summary "$name, registers" $registers
   summary "$name, port registers" $at_ports
   summary "$name, macros" $macros
+}
+
+puts ""
+puts "Macro clock pins, nominal late rising arrival"
+puts [format "%-48s %-20s %-8s %10s" pin macro clock arrival]
+foreach row [lsort -index 0 $macro_rows] {
+  lassign $row pin_name master clocks
+  if { [llength $clocks] == 0 } {
+    puts [format "%-48s %-20s %-8s %10s" $pin_name $master none -]
+    continue
+  }
+  puts [format "%-48s %-20s %-8s %10.1f" $pin_name $master [join $clocks ,] [dict get $arrival $pin_name]]
 }
 
 puts ""

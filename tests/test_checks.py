@@ -217,3 +217,51 @@ def test_design_without_root_gate_fails():
     result = clock_report(case("clock_gated.def"), case("clock_gated.sdc"), MRE_ROOT_GATES="*.no_gate")
     assert result.returncode == 1
     assert "clock_report: FAIL, no root clock gate (*.no_gate)" in result.stdout
+
+
+def test_register_file_clock_pins_counted():
+    result = clock_report(case("clock_regfile.def"), case("clock_gated.sdc"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"^clk, macros +2 +[0-9.]+ ", result.stdout, re.M)
+    for pin in ("u_queue/rclk", "u_queue/wclk"):
+        assert re.search(rf"^{re.escape(pin)} +fakeregfile_64x64 +clk +[0-9.]+$", result.stdout, re.M), pin
+
+
+def test_macro_clock_pin_without_net_fails():
+    result = clock_report(case("clock_regfile_open.def"), case("clock_gated.sdc"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "clock_report: FAIL, macro clock pin u_queue/wclk is on no clock net (it has no net)" in result.stdout
+
+
+def test_macro_clock_pin_on_data_net_fails(tmp_path):
+    definition = tmp_path / "data_net.def"
+    with open(case("clock_regfile_open.def")) as source:
+        definition.write_text(source.read().replace("( enable_q D )", "( enable_q D ) ( u_queue wclk )"))
+    result = clock_report(str(definition), case("clock_gated.sdc"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "macro clock pin u_queue/wclk is on no clock net (wake carries no clock)" in result.stdout
+
+
+# Macro clock slack
+def macro_clock_slack(definition, **env):
+    return run("macro_clock_slack.tcl", env={"MRE_DEF": definition, "MRE_SDC": case("clock_gated.sdc"),
+                                             "PLATFORM_DIR": PLATFORM, "MRE_CORNER": "SS", "MRE_MACRO_COUNT": "1", **env})
+
+
+def test_macro_clock_slack_reports():
+    result = macro_clock_slack(case("macro_slack.def"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"^u_memory/clk +[0-9.]+ +[0-9.]+ +[-+][0-9.]+ +[0-9.]+ +2 +[0-9.]+ +[0-9.]+$", result.stdout, re.M)
+    assert "macro_clock_slack: PASS at corner SS, 1 macro clock pins of 1 macros" in result.stdout
+
+
+def test_macro_output_without_path_fails():
+    result = macro_clock_slack(case("macro_slack_no_read.def"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "macro_clock_slack: FAIL, no setup path from the outputs of u_memory/clk into a register" in result.stdout
+
+
+def test_missing_macro_fails():
+    result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_COUNT="2")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "macro_clock_slack: FAIL, 1 macros found, 2 expected" in result.stdout
