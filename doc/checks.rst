@@ -25,9 +25,12 @@ Make target        Script                         What it measures              
                                                   the slew on every clock-net pin                       rest is reported
 ``macro-clock-     ``scripts/macro_clock_slack``  Arrival at each macro clock pin beside the worst      Every macro and clock pin found, with a setup
 slack``            ``.tcl``                       setup slack into and out of the macro, at SS          path on each side; the rest is reported
+``status-meet``    ``scripts/status_meet.py``     The status test with a monitor bound into the table   The bench passes, and a drop meets its
+                                                  engine: the drop flags where a drop and the clearing  clearing write in every quadrant
+                                                  write of its flag take effect in the same cycle
 ================== ============================== ===================================================== =============================================
 
-``make checks`` runs all seven on the final design, as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
+``make checks`` runs all eight on the final design (the last on the RTL), as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
 
 Inputs
 ------
@@ -124,4 +127,7 @@ mended short chain                                        core cycles that the l
                                                           case put on a data net (``clock_regfile.def`` passes)
 ``macro_slack_no_read.def``         ``macro_clock_slack`` A macro whose read side has no setup path (``macro_slack.def``
                                     ``.tcl``              passes)
+``mre_tables.sv`` with the clear     ``status_meet.py``    The clear winning over a drop of its own cycle, planted by the
+made to win, written by the test                          test in a copy of the RTL file: the monitored trial reads the
+                                                          flag clear
 =================================== ===================== ================================================================

@@ -26,7 +26,7 @@ CLOCK_CORNERS ?= SS FF
 # CLOCK_SPEF_FF; without them the placement is estimated.
 
 .PHONY: checks checks-early xcheck vt-share instance-count scan-shift idle-power clock-report macro-clock-slack \
-  test-checks
+  status-meet test-checks
 
 # Every check on the final design, and the five that run before the clock
 # tree on the synthesized and placed design. Each check runs even when
@@ -51,6 +51,7 @@ checks: $(FINAL_DIR)/mre.def
 	  CLOCK_SPEF_FF=$(FINAL_DIR)/mre_fast.spef || status=1; \
 	$(CHECKS_MAKE) macro-clock-slack MACRO_SLACK_DEF=$(FINAL_DIR)/mre.def MACRO_SLACK_SPEF=$(FINAL_DIR)/mre_slow.spef \
 	  || status=1; \
+	$(CHECKS_MAKE) status-meet || status=1; \
 	exit $$status
 
 checks-early:
@@ -121,6 +122,11 @@ macro-clock-slack: $(MACRO_SLACK_DEF) $(MACRO_SLACK_SPEF)
 	  tail -5 $(CHECKS_BUILD)/clock/macro_slack.log; \
 	fi; \
 	exit $$status
+
+# The STATUS drop flags where a drop meets the clearing write in one cycle,
+# which the ports can't show: the status test with its monitor, on the RTL
+status-meet:
+	$(PYTHON) scripts/status_meet.py --work $(CHECKS_BUILD)/status_meet
 
 # Every check must fail on its bad input in tests/cases.
 test-checks:

@@ -265,3 +265,26 @@ def test_missing_macro_fails():
     result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_COUNT="2")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "macro_clock_slack: FAIL, 1 macros found, 2 expected" in result.stdout
+
+
+# Drop flags where a drop meets the clearing write
+def test_status_meet_passes_on_the_rtl(tmp_path):
+    result = run("status_meet.py", "--work", str(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "status_meet: PASS, drop met its clearing write in quadrants 0, 1, 2, 3" in result.stdout
+
+
+def test_status_meet_fails_when_the_clear_wins(tmp_path):
+    source = open(os.path.join(ROOT, "rtl", "mre_tables.sv")).read()
+    drop_wins = "dropped <= (dropped & ~command_wdata[6:3]) | drop;"
+    assert drop_wins in source
+    planted = tmp_path / "mre_tables.sv"
+    planted.write_text(source.replace(drop_wins, "dropped <= (dropped | drop) & ~command_wdata[6:3];"))
+    result = run("status_meet.py", "--work", str(tmp_path / "work"), "--replace", "rtl/mre_tables.sv", str(planted))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "status_meet: FAIL" in result.stdout
+
+
+def test_status_meet_fails_on_a_missing_file(tmp_path):
+    result = run("status_meet.py", "--work", str(tmp_path), "--replace", "rtl/mre_tables.sv", str(tmp_path / "none.sv"))
+    assert result.returncode == 2
