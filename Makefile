@@ -246,8 +246,8 @@ unit-picture: $(FINAL)/mre.def scripts/unit_picture.py
 	$(PYTHON) scripts/unit_picture.py $(FINAL)/mre.def --lef-dir $(PLATFORM_DIR)/lef --out $(MRE_BUILD)/readme/mre_units.png
 	cp $(MRE_BUILD)/readme/mre_units.png runs/mre_units.png
 
-# Pin positions of both revisions, generated into the integration notes'
-# pin page from the final DEFs
-pin-list: $(FINAL)/mre.def $(ECO_FINAL)/mre.def scripts/pin_list.py
-	$(PYTHON) scripts/pin_list.py --revision "Base revision" $(FINAL)/mre.def $(FINAL)/mre.v \
-	  --revision "Revision B" $(ECO_FINAL)/mre.def $(ECO_FINAL)/mre.v --out doc/pins.rst
+# Pin positions of both revisions of release 1.1, generated into the
+# integration notes' pin page from the final DEFs
+pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def scripts/pin_list.py
+	$(PYTHON) scripts/pin_list.py --revision "Base revision" build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v \
+	  --revision "Revision B" build/mre_revb_eco2/final/mre.def build/mre_revb_eco2/final/mre.v --out doc/pins.rst

@@ -79,10 +79,15 @@ Scan
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, enabled by ``scan_en``. ASAP7's scan flops have only an inverting output, so the data on a chain comes out inverted at every flop; the chain description lists the polarity of each position.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds four sticky flags to ``STATUS``, one for each quadrant's dropped copies in bits 6:3 (Umangite-MRE interface, Table access over APB). Software that polled the four ``DROPS`` counters to learn of a drop can read ``STATUS`` instead. Nothing changes at the ports. Every pin, the outline, the abstract's pins and obstructions, the supply straps, the constraints and the port budgets of both revisions are those of release 1.0, so the top needs no change of floorplan or constraints. The layouts were patched rather than laid out again, so the timing models, netlist, SPEF and GDS change a little and must be taken from release 1.1's views. Each chain of scan is as in 1.0 except one, which holds four more flops (Umangite-MRE specification, Scan).
+
 Hand-off views
 --------------
 
-``make views`` writes the base revision's views to ``build/mre/views/``, and ``make eco-views`` writes revision B's to ``build/mre_revb/views/``. Each folder holds the same set of files.
+Release 1.1 is delivered in both revisions, and ``make eco2-views`` writes its views, the base revision's to ``build/mre_eco2/views/`` and revision B's to ``build/mre_revb_eco2/views/``. Release 1.0's views come from ``make views`` (``build/mre/views/``) and ``make eco-views`` (``build/mre_revb/views/``). Each folder holds the same set of files.
 
 ================= ====================================================================================================================
 File              Contents
