@@ -38,6 +38,11 @@ LAYOUT_LOG_FAULTS = tools/layout_faults.txt
 POPPY = poppy
 SIMULATE = $(POPPY) sim
 
+# Prover of the ECO patch finder (eco/find_patch.py), which reads it from the
+# environment
+ECO_PROVER = yosys
+export ECO_PROVER
+
 # Equivalence
 # The includer sets MRE_BUILD and RTL_FILES.
 # eqcheck refuses paths through links and inputs in its working folder, so
