@@ -173,21 +173,21 @@ Scan
 
 Eight chains of near equal length are stitched by location after global placement. The APB domain's flops form the end of one chain behind a lockup latch. No chain ends on a synchronizer's first stage. The clock gates' test enables are tied to ``scan_en``.
 
-Release 1.1's ECO adds the four flops of the ``STATUS`` drop flags to one chain and leaves the others as they are (Release 1.1 ECO). Each revision's ECO picks the chain by where it places the flops. The table gives the flop count of each chain, read from the chain descriptions of the 1.0 layout and of each revision's ECO. The scan shift simulation reads the same descriptions, so the test follows them.
+Release 1.1's ECO adds the four flops of the ``STATUS`` drop flags to one chain and leaves the others as they are (Release 1.1 ECO). The ECO picks the chain by where it places the flops, and both revisions get the same places, so chain 1 takes them in both, between ``u_resolver.queue[321]`` and ``u_resolver.queue[316]``. The table gives the flop count of each chain, read from the chain descriptions of the 1.0 layout and of the ECO. The scan shift simulation reads the same descriptions, so the test follows them.
 
-===== ================================ ============ ============ ============
-Chain Ports                            1.0          1.1, base    1.1, rev. B
-===== ================================ ============ ============ ============
-0     ``scan_in[0]``, ``scan_out[0]``  1,097        1,097        1,097
-1     ``scan_in[1]``, ``scan_out[1]``  1,097        1,097        1,101
-2     ``scan_in[2]``, ``scan_out[2]``  1,097        1,101        1,097
-3     ``scan_in[3]``, ``scan_out[3]``  1,097        1,097        1,097
-4     ``scan_in[4]``, ``scan_out[4]``  1,096        1,096        1,096
-5     ``scan_in[5]``, ``scan_out[5]``  1,096        1,096        1,096
-6     ``scan_in[6]``, ``scan_out[6]``  1,096        1,096        1,096
-7     ``scan_in[7]``, ``scan_out[7]``  1,096        1,096        1,096
-Total                                  8,772        8,776        8,776
-===== ================================ ============ ============ ============
+===== ================================ ============ ============
+Chain Ports                            1.0          1.1
+===== ================================ ============ ============
+0     ``scan_in[0]``, ``scan_out[0]``  1,097        1,097
+1     ``scan_in[1]``, ``scan_out[1]``  1,097        1,101
+2     ``scan_in[2]``, ``scan_out[2]``  1,097        1,097
+3     ``scan_in[3]``, ``scan_out[3]``  1,097        1,097
+4     ``scan_in[4]``, ``scan_out[4]``  1,096        1,096
+5     ``scan_in[5]``, ``scan_out[5]``  1,096        1,096
+6     ``scan_in[6]``, ``scan_out[6]``  1,096        1,096
+7     ``scan_in[7]``, ``scan_out[7]``  1,096        1,096
+Total                                  8,772        8,776
+===== ================================ ============ ============
 
 Chain 2 also holds the lockup latch, between its last ``clk`` flop and its ``apb_clk`` flops.
 
@@ -666,7 +666,7 @@ Starting point
 
 The 1.0 layouts are rebuilt from committed files. The layout flow lays out the kept 1.0 netlist ``release/1.0/mre.v``, not the present RTL's synthesis. Its SHA-256 is in ``release/1.0/SHA256SUMS`` and is checked before the file is copied into the build folder, so ``make final`` and ``make eco`` give the signed-off 1.0 layouts of both revisions byte for byte. Before it starts, the ECO checks each revision's 1.0 final DEF against the SHA-256 kept for it in ``eco/eco2_start.sha256``, so it can't patch a layout that differs from the signed-off one. The present RTL's synthesis (``make synth``) is used to find the patch, in the equivalence proofs and as sign-off's synthesized netlist.
 
-The patch is the logic that the present synthesis has and the 1.0 netlist lacks. It holds the four flag flops (``eco2_dropped_0`` to ``eco2_dropped_3``, scan flops) and the gates that set and clear them and put them on the read data of ``STATUS``. The read-data registers of bits 6:3 are reconnected to the new gates. The patch reuses nets that the 1.0 netlist already has, and the patch of release 1.1 removes no cell. New cells are named ``eco2_*``, and buffers that the ECO's timing repair adds ``eco2_buf_*``.
+The patch is the logic that the present synthesis has and the 1.0 netlist lacks. It holds the four flag flops (``eco2_dropped_0`` to ``eco2_dropped_3``, scan flops) and 17 gates that set and clear them and put them on the read data of ``STATUS``. The read-data registers of bits 6:3 are reconnected to the new gates. The patch reuses 17 nets that the 1.0 netlist already has, each proved equal to the net of the new synthesis that it stands for, and it removes no cell. New cells are named ``eco2_*``, and buffers that the ECO's timing repair adds ``eco2_buf_*``.
 
 What the ECO may change
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +677,7 @@ Item                 Rule
 Cells                The patch's cells and repair buffers are added in free sites. No existing cell moves.
                      A cell may be removed only when the patch lists it as replaced.
 Clock tree           No clock buffer or clock gate is added, removed, resized or moved. Each new flop's clock pin
-                     joins an existing leaf net that also clocks a ``u_tables.status`` flop.
+                     joins an existing leaf net of the gated clock that clocks the ``u_tables.status`` flops.
 Wiring               The patch's nets, the reconnected nets and the leaf nets that gain a sink are routed again.
                      Every other net keeps its wires.
 Scan                 The new flops are stitched into one chain, the other chains stay as they are.
@@ -701,12 +701,14 @@ Cells removed                                     only those that the patch list
 Clock buffers and gates                           unchanged                                         sign-off frozen,
                                                                                                     ``make eco2-checks``
 Clock arrival at every existing sink, SS and FF   within 1 ps of 1.0                                ``make eco2-checks``
-New flops' clock pins                             on a leaf that clocks a ``u_tables.status`` flop  ``make eco2-checks``
+New flops' clock pins                             on a leaf below the ``STATUS`` flops' clock gate  ``make eco2-checks``
 Ports, pins, pin order, outline                   unchanged                                         sign-off frozen
 Scan chains                                       eight, the new flops in one, every chain shifts   ``make eco2-checks``
 Function                                          ECO netlist equivalent to the present RTL         ``make eco2-equiv``,
                                                                                                     sign-off equiv
 Latency and rates                                 the Targets table                                 sign-off goals
 ================================================= ================================================= ==========================
+
+The ``STATUS`` flops share one leaf, driven by a BUFx4. One more flop there moves its other sinks by about 1.5 ps at SS, so the new flops go on other leaves of the same gate (``u_tables_gate``), which have BUFx6f drivers. The apply step estimates each leaf's shift from the driver's resistance and the added load and takes only leaves under 0.8 ps, since the extracted shift has come out up to 14% above the estimate. It then puts the flop beside that leaf's sinks. The leaves with room lie 15 to 90 um from the table engine's logic, which lengthens the new data wires but costs no slack that binds.
 
 Revision B's own bounds still hold between the two release 1.1 layouts: link 3's pins on the south edge with the 590 ps and 555 ps budgets in its constraints, at most 3% of the base's placed cells added, moved or resized and none removed, and clock arrivals within 1 ps of the base's. Sign-off's frozen check of revision B now starts from revision B's own 1.0 layout, so ``make eco-checks`` judges these bounds. Each check is described in the checks page (Umangite-MRE checks).

@@ -529,7 +529,7 @@ proc scan_source { net } {
   return {}
 }
 
-set best {}
+set pairs {}
 foreach chain $scan_chains {
   lassign $chain index chain_cells
   for { set k 0 } { $k + 1 < [llength $chain_cells] } { incr k } {
@@ -542,15 +542,24 @@ foreach chain $scan_chains {
     lassign [eco2_centre $first] x1 y1
     lassign [eco2_centre $second] x2 y2
     set cost [expr { abs($x1 - $cx) + abs($y1 - $cy) + abs($x2 - $cx) + abs($y2 - $cy) }]
-    if { $best eq "" || $cost < [lindex $best 0] } { set best [list $cost $index $first $second] }
+    lappend pairs [list $cost $index $first $second]
   }
 }
-if { $best eq "" } { error "eco2_apply: no pair of core flops in the scan chains" }
-lassign $best cost chain_index first second
-set scan_net [[$second findITerm SI] getNet]
-if { [scan_source $scan_net] ne $first } {
-  error "eco2_apply: [$second getName]/SI is not fed from [$first getName]/QN as the chain description says"
+if { ![llength $pairs] } { error "eco2_apply: no pair of core flops in the scan chains" }
+
+# A pair whose link runs through anything but buffers (a lockup latch, or a
+# cell that the trace does not know) is passed over for the next nearest.
+set best {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair cost chain_index first second
+  set scan_net [[$second findITerm SI] getNet]
+  if { [scan_source $scan_net] eq $first } {
+    set best $pair
+    break
+  }
+  puts "eco2_apply: passed over [$first getName] to [$second getName], whose link is not a plain buffered one"
 }
+if { $best eq "" } { error "eco2_apply: no pair of core flops whose scan link the chain description explains" }
 
 set order {}
 set left $registers

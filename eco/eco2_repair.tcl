@@ -1,6 +1,6 @@
 # Timing of the patched and routed design on extracted parasitics, and data
 # buffers on the patch's nets where a path misses
-foreach name { MRE_ECO2_IN_DEF MRE_ECO2_PATCH_NETS MRE_ECO2_OUT } {
+foreach name { MRE_ECO2_IN_DEF MRE_ECO2_PATCH_NETS MRE_ECO2_OUT MRE_ECO2_STEM MRE_ECO2_REPAIR_ROUND } {
   if { ![info exists ::env($name)] } { error "eco2_repair: $name is not set" }
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(MRE_ROOT)/eco/eco2_procs.tcl
 eco2_read_design $::env(MRE_ECO2_IN_DEF)
 set out $::env(MRE_ECO2_OUT)
+set stem $::env(MRE_ECO2_STEM)
 
 # Constraints of the layout: the revision's functional mode with scan_en free
 set ::clock_tree_built 1
@@ -19,8 +20,8 @@ set_propagated_clock [all_clocks]
 # corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/4_repair.spef
-foreach corner $::env(CORNERS) { read_spef -corner $corner $out/4_repair.spef }
+write_spef $out/$stem.spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $out/$stem.spef }
 puts [eco2_slack_line "eco2_repair: before repair"]
 
 # Paths through the new cells, for the log
@@ -38,6 +39,16 @@ foreach { setup hold } [eco2_slacks] {
   if { $setup < $setup_margin } { set setup_missed 1 }
   if { $hold < 0 } { set hold_missed 1 }
 }
+# Electrical limits of the constraints: the patch's long nets can break the
+# 160 ps transition limit, which sign-off's electrical check holds at SS.
+proc eco2_electrical { } {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+lassign [eco2_electrical] slews caps fanouts
+puts "eco2_repair: before repair $slews slew, $caps capacitance and $fanouts fanout violations"
+set electrical_missed [expr { $slews + $caps + $fanouts > 0 }]
+if { $electrical_missed } { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 }
+
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set net_names [dict create]
@@ -45,13 +56,20 @@ foreach net [$block getNets] { dict set net_names [$net getName] 1 }
 set changed {}
 set nets [dict create]
 
-if { $setup_missed || $hold_missed } {
+if { $setup_missed || $hold_missed || $electrical_missed } {
   # Frozen
   # Every cell keeps its master and place, the new ones too, and every net
   # but the patch's keeps its wiring and loads, so repair can only add
   # buffers on the patch's nets.
   set patch_nets [dict create]
   foreach name [eco2_read_lines $::env(MRE_ECO2_PATCH_NETS)] { dict set patch_nets $name 1 }
+  foreach inst [$block getInsts] {
+    if { ![string match eco2_* [$inst getName]] } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } { dict set patch_nets [$net getName] 1 }
+    }
+  }
   set free_nets 0
   set wired [dict create]
   foreach net [$block getNets] {
@@ -82,6 +100,33 @@ if { $setup_missed || $hold_missed } {
   # The area of a few buffers counts for nothing against the slack of a
   # signed-off block.
   set_opt_config -area_per_period 30
+  # Only the patch's own nets are buffered for the electrical limits. A net
+  # of the 1.0 layout that the patch taps keeps its driver and wiring as they
+  # are: buffering or isolating one made it longer and slower once routed
+  # again, and broke the paths that it already carried.
+  set held_for_design {}
+  if { $electrical_missed } {
+    foreach name [dict keys $patch_nets] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" || [string match eco2_* $name] } { continue }
+      set driver [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } { [$iterm getInst] getName } else { continue } }]
+      if { [string match eco2_* [lindex $driver 0]] } { continue }
+      $net setDoNotTouch 1
+      lappend held_for_design $net
+    }
+  }
+
+  # Buffers that mend a slew can slow a path that was met, so setup and hold
+  # are judged again after them.
+  if { $electrical_missed } {
+    repair_design -slew_margin 0 -cap_margin 0
+    foreach net $held_for_design { $net setDoNotTouch 0 }
+    puts [eco2_slack_line "eco2_repair: after the electrical repair"]
+    foreach { setup hold } [eco2_slacks] {
+      if { $setup < $setup_margin } { set setup_missed 1 }
+      if { $hold < 0 } { set hold_missed 1 }
+    }
+  }
   if { $setup_missed } {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -setup_margin $setup_margin
   }
@@ -89,9 +134,22 @@ if { $setup_missed || $hold_missed } {
     repair_timing -hold -hold_margin 0
   }
   foreach inst $held { $inst setPlacementStatus PLACED }
+  report_checks -path_delay max -format full_clock_expanded -digits 1
   puts [eco2_slack_line "eco2_repair: after repair"]
   foreach { setup hold } [eco2_slacks] {
     if { $setup < 0 || $hold < 0 } { error "eco2_repair: paths still miss after repair" }
+  }
+  lassign [eco2_electrical] slews caps fanouts
+  puts "eco2_repair: after repair $slews slew, $caps capacitance and $fanouts fanout violations"
+  # Nets that the repair split keep the extracted wiring of the whole net
+  # until they are routed again, so the first round reports what is left.
+  # What the second leaves is on nets of the 1.0 layout, which the repair
+  # may not change; sign-off's electrical check judges it.
+  if { $slews + $caps + $fanouts > 0 } {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+    if { $::env(MRE_ECO2_REPAIR_ROUND) == 2 } {
+      puts "eco2_repair: round 2 leaves $slews slew, $caps capacitance and $fanouts fanout violations"
+    }
   }
 
   # New cells take names of their own; no other cell may have changed.
@@ -162,15 +220,15 @@ if { $setup_missed || $hold_missed } {
   lappend changed [list fill_removed $fill_removed]
 }
 
-eco2_write_lines $out/4_repair.cells.new [lmap entry $changed { join $entry "\t" }]
-eco2_write_lines $out/4_repair.nets.new [dict keys $nets]
-eco2_write_lines $out/4_repair.clocks.new {}
+eco2_write_lines $out/$stem.cells.new [lmap entry $changed { join $entry "\t" }]
+eco2_write_lines $out/$stem.nets.new [dict keys $nets]
+eco2_write_lines $out/$stem.clocks.new {}
 # An unchanged design goes on as it came, byte for byte, dated now.
 if { [dict size $nets] } {
-  write_def $out/4_repair.def.new
+  write_def $out/$stem.def.new
 } else {
-  file copy -force $::env(MRE_ECO2_IN_DEF) $out/4_repair.def.new
-  file mtime $out/4_repair.def.new [clock seconds]
+  file copy -force $::env(MRE_ECO2_IN_DEF) $out/$stem.def.new
+  file mtime $out/$stem.def.new [clock seconds]
 }
-foreach name { 4_repair.cells 4_repair.nets 4_repair.clocks 4_repair.def } { file rename -force $out/$name.new $out/$name }
+foreach name [lmap suffix { cells nets clocks def } { string cat $stem . $suffix }] { file rename -force $out/$name.new $out/$name }
 puts "eco2_repair: [expr { max(0, [llength $changed] - 1) }] buffers added, 0 cells resized or moved, [dict size $nets] nets to route"

@@ -19,9 +19,11 @@ ECO2_NEW_NETLIST ?= $(NETLIST)
 # registers may cause at existing clock pins, in ps, and the share of the
 # base's cells that the ECO may add, move or resize, in percent. A leaf with
 # a BUFx6f driver, the strongest that clocks registers alone here, takes
-# one register for about 0.8 ps; the finish step's check holds the measured
-# change to 1 ps.
-ECO2_SHIFT_PS = 0.9
+# one register for 0.7 to 0.9 ps. The finish step's check holds the measured
+# change to 1 ps, and the extracted change came out up to 14% above the
+# estimate (1.003 ps on a leaf estimated at 0.878), so the estimate is held
+# to 0.8 ps.
+ECO2_SHIFT_PS = 0.8
 ECO2_CHANGE_PCT = 0.5
 
 # Names within a recipe, from the stem
@@ -45,8 +47,10 @@ eco2-views: $(foreach revision,$(ECO2_REVISIONS),$(CURDIR)/build/$(revision)_eco
   $(CURDIR)/build/%_eco2/stamps/patch.sha $(CURDIR)/build/%_eco2/work/1_patch.tcl \
   $(CURDIR)/build/%_eco2/stamps/apply.sha $(CURDIR)/build/%_eco2/work/2_apply.def \
   $(CURDIR)/build/%_eco2/stamps/route.sha $(CURDIR)/build/%_eco2/work/3_route.def \
-  $(CURDIR)/build/%_eco2/stamps/repair.sha $(CURDIR)/build/%_eco2/work/4_repair.def \
-  $(CURDIR)/build/%_eco2/stamps/reroute.sha $(CURDIR)/build/%_eco2/work/5_route.def \
+  $(CURDIR)/build/%_eco2/stamps/repair1.sha $(CURDIR)/build/%_eco2/work/4_repair.def \
+  $(CURDIR)/build/%_eco2/stamps/reroute1.sha $(CURDIR)/build/%_eco2/work/5_route.def \
+  $(CURDIR)/build/%_eco2/stamps/repair2.sha $(CURDIR)/build/%_eco2/work/6_repair.def \
+  $(CURDIR)/build/%_eco2/stamps/reroute2.sha $(CURDIR)/build/%_eco2/work/7_route.def \
   $(CURDIR)/build/%_eco2/stamps/final.sha $(CURDIR)/build/%_eco2/final/mre.def \
   $(CURDIR)/build/%_eco2/stamps/views.sha $(CURDIR)/build/%_eco2/views/mre.lef
 
@@ -139,24 +143,31 @@ $(CURDIR)/build/%_eco2/work/3_route.def: $(CURDIR)/build/%_eco2/stamps/route.sha
 	$(call eco2_route,2_apply,3_route)
 
 # Repair: timing at both corners on extracted wiring, data buffers where
-# the patch broke a path
+# the patch broke a path or an electrical limit, then the route of the
+# repair's nets. The second round repeats it on the wiring of the first,
+# since a net that the first split keeps its old extracted wiring until it
+# is routed again. $(1) is the round, $(2) the stem of its input, $(3) its
+# own, $(4) the stem of its route.
 ECO2_REPAIR_INPUTS = eco/eco2_repair.tcl eco/eco2_procs.tcl flow/flow.sdc flow/config.mk
-$(CURDIR)/build/%_eco2/stamps/repair.sha: FORCE | $(CURDIR)/build/%_eco2/work/3_route.def
-	$(call eco2_stage,$(ECO2_WORK)/3_route.def $(ECO2_WORK)/2_apply.nets $(ECO2_FUNC_SDC) $(ECO2_REPAIR_INPUTS),$(ECO2_ORFS))
+define eco2_repair_round
+$(CURDIR)/build/%_eco2/stamps/repair$(1).sha: FORCE | $(CURDIR)/build/%_eco2/work/$(2).def
+	$$(call eco2_stage,$$(ECO2_WORK)/$(2).def $$(ECO2_WORK)/2_apply.nets $$(ECO2_FUNC_SDC) $$(ECO2_REPAIR_INPUTS),$$(ECO2_ORFS) $(1))
 
-$(CURDIR)/build/%_eco2/work/4_repair.def: $(CURDIR)/build/%_eco2/stamps/repair.sha
-	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_repair.tcl RUN_LOG_NAME_STEM=eco2_4_repair \
-	  MRE_ECO2_IN_DEF=$(ECO2_WORK)/3_route.def MRE_ECO2_PATCH_NETS=$(ECO2_WORK)/2_apply.nets \
-	  MRE_ECO2_OUT=$(ECO2_WORK) > /dev/null 2>&1 || { tail -30 $(ECO2_LOGS)/eco2_4_repair.log; exit 1; }
-	grep -h '^eco2_repair:' $(ECO2_LOGS)/eco2_4_repair.log
+$(CURDIR)/build/%_eco2/work/$(3).def: $(CURDIR)/build/%_eco2/stamps/repair$(1).sha
+	$$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_repair.tcl RUN_LOG_NAME_STEM=eco2_$(3) \
+	  MRE_ECO2_IN_DEF=$$(ECO2_WORK)/$(2).def MRE_ECO2_PATCH_NETS=$$(ECO2_WORK)/2_apply.nets \
+	  MRE_ECO2_OUT=$$(ECO2_WORK) MRE_ECO2_STEM=$(3) MRE_ECO2_REPAIR_ROUND=$(1) > /dev/null 2>&1 \
+	  || { tail -30 $$(ECO2_LOGS)/eco2_$(3).log; exit 1; }
+	grep -h '^eco2_repair:' $$(ECO2_LOGS)/eco2_$(3).log
 
-# Route of the repair's nets, if it changed any. The recipe is expanded
-# once the repair has run, so the list of nets is read then.
-$(CURDIR)/build/%_eco2/stamps/reroute.sha: FORCE | $(CURDIR)/build/%_eco2/work/4_repair.def
-	$(call eco2_stage,$(addprefix $(ECO2_WORK)/4_repair.,def nets clocks) $(ECO2_ROUTE_INPUTS),$(ECO2_ORFS))
+$(CURDIR)/build/%_eco2/stamps/reroute$(1).sha: FORCE | $(CURDIR)/build/%_eco2/work/$(3).def
+	$$(call eco2_stage,$$(addprefix $$(ECO2_WORK)/$(3).,def nets clocks) $$(ECO2_ROUTE_INPUTS),$$(ECO2_ORFS))
 
-$(CURDIR)/build/%_eco2/work/5_route.def: $(CURDIR)/build/%_eco2/stamps/reroute.sha
-	$(if $(shell cat $(ECO2_WORK)/4_repair.nets 2>/dev/null),$(call eco2_route,4_repair,5_route),cp $(ECO2_WORK)/4_repair.def $@)
+$(CURDIR)/build/%_eco2/work/$(4).def: $(CURDIR)/build/%_eco2/stamps/reroute$(1).sha
+	$$(if $$(shell cat $$(ECO2_WORK)/$(3).nets 2>/dev/null),$$(call eco2_route,$(3),$(4)),cp $$(ECO2_WORK)/$(3).def $$@)
+endef
+$(eval $(call eco2_repair_round,1,3_route,4_repair,5_route))
+$(eval $(call eco2_repair_round,2,5_route,6_repair,7_route))
 
 # Finish: route check, fill, supply connections, final database, netlist,
 # DEF and GDS, SPEF for each corner, timing in each mode and corner, and the
@@ -165,14 +176,14 @@ $(CURDIR)/build/%_eco2/work/5_route.def: $(CURDIR)/build/%_eco2/stamps/reroute.s
 ECO2_FINAL_INPUTS = eco/eco2_finish.tcl eco/eco2_procs.tcl scripts/eco_changes.py eco/eco2_clocks.py \
   scripts/clock_arrivals.tcl scripts/kit_views.tcl $(ECO2_SHIFT_SDC) flow/flow.sdc flow/pdn.tcl flow/spef.tcl \
   flow/timing.tcl flow/config.mk flow/picture.tcl flow/picture_views.tcl
-$(CURDIR)/build/%_eco2/stamps/final.sha: FORCE | $(CURDIR)/build/%_eco2/work/5_route.def
-	$(call eco2_stage,$(ECO2_WORK)/5_route.def $(ECO2_WORK)/1_patch.json $(ECO2_WORK)/2_apply.clocks $(ECO2_FUNC_SDC) $(ECO2_FINAL_INPUTS) \
+$(CURDIR)/build/%_eco2/stamps/final.sha: FORCE | $(CURDIR)/build/%_eco2/work/7_route.def
+	$(call eco2_stage,$(ECO2_WORK)/7_route.def $(ECO2_WORK)/1_patch.json $(ECO2_WORK)/2_apply.clocks $(ECO2_FUNC_SDC) $(ECO2_FINAL_INPUTS) \
 	  $(ECO2_START)/mre.def $(foreach corner,$(ECO2_CORNERS),$(ECO2_START)/mre_$(corner).spef),$(ECO2_ORFS))
 
 $(CURDIR)/build/%_eco2/final/mre.def: $(CURDIR)/build/%_eco2/stamps/final.sha
-	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_finish.tcl RUN_LOG_NAME_STEM=eco2_6_finish \
-	  MRE_ECO2_IN_DEF=$(ECO2_WORK)/5_route.def > /dev/null 2>&1 || { tail -30 $(ECO2_LOGS)/eco2_6_finish.log; exit 1; }
-	grep -h '^eco2_finish:' $(ECO2_LOGS)/eco2_6_finish.log
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_finish.tcl RUN_LOG_NAME_STEM=eco2_8_finish \
+	  MRE_ECO2_IN_DEF=$(ECO2_WORK)/7_route.def > /dev/null 2>&1 || { tail -30 $(ECO2_LOGS)/eco2_8_finish.log; exit 1; }
+	grep -h '^eco2_finish:' $(ECO2_LOGS)/eco2_8_finish.log
 	$(ECO2_ORFS) do-gds > $(ECO2_LOGS)/6_gds.log 2>&1 || { tail -30 $(ECO2_LOGS)/6_gds.log; exit 1; }
 	rm -rf $(ECO2_FINAL)
 	mkdir -p $(ECO2_FINAL)
