@@ -10,19 +10,20 @@ mre,bench_node_rate,1
 mre,bench_node_rate_blocked,0.9804
 mre,bench_request_rate,1.0002
 mre,bench_request_rate_blocked,1.0002
-mre,cell_area_um2,7059.96
+mre,cell_area_um2,7062.96
 mre,core_area_um2,29989.5
 mre,die_area_um2,31525.6
+mre,eco2_changed_pct,0.045328
 mre,excepted_endpoints,194
 mre,exceptions,8
-mre,hold_slack_ns,0.008762
+mre,hold_slack_ns,0.004818
 mre,max_delays_ns,1.111
 mre,period_ns,1.111
-mre,power_mw,77.7911
+mre,power_mw,77.7969
 mre,setup_slack_ns,0.087195
-mre,synth_cells,34785
-mre,timed_endpoints,48282
-mre,wire_length_um,378424
+mre,synth_cells,34309
+mre,timed_endpoints,48302
+mre,wire_length_um,380458
 mre-revb,bench_copy_rate,2.0001
 mre-revb,bench_copy_rate_random,1.9998
 mre-revb,bench_first_copy_latency,9
