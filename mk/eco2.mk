@@ -14,7 +14,9 @@ ECO2_START_SHA = eco/eco2_start.sha256
 # the chains as they were.
 ECO2_CHAINS = $(MRE_BUILD)/scan/chains.json
 # The new synthesis, which the logic comparison holds against the 1.0 netlist
-ECO2_NEW_NETLIST ?= $(NETLIST)
+# Named by its path, since the top Makefile sets NETLIST after the includes
+# and a prerequisite is expanded where it is read.
+ECO2_NEW_NETLIST ?= $(MRE_BUILD)/synth/mre.v
 # Largest arrival change at SS, as the apply step estimates it, that the new
 # registers may cause at existing clock pins, in ps, and the share of the
 # base's cells that the ECO may add, move or resize, in percent. A leaf with
