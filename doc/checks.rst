@@ -131,3 +131,23 @@ mended short chain                                        core cycles that the l
 made to win, written by the test                          test in a copy of the RTL file: the monitored trial reads the
                                                           flag clear
 =================================== ===================== ================================================================
+
+Release 1.1 ECO checks
+----------------------
+
+The ECO of release 1.1 is held to its bounds (Umangite-MRE specification, Release 1.1 ECO) by ``make eco2-checks``, once for each revision against that revision's 1.0 layout:
+
+=========================== ==================================================================== ===============================================
+Script                      What it measures                                                     Limit
+=========================== ==================================================================== ===============================================
+``scripts/eco_changes.py``  Placed cells added, moved, resized and removed against the start DEF At most 0.5% changed, and only the cells that
+                            (``--patch``), fill, decap and taps left out                          the patch lists removed, every one of them
+``scripts/eco_clocks.py``   Clock cells and the arrival at every clock pin of the start, at SS   No clock cell changed, every existing pin
+                            and FF (``--new-sinks``, ``--leaf-of``, ``--tree``)                   within 1 ps, each new clock pin on a leaf below
+                                                                                                 the gate of the ``STATUS`` flops
+``scripts/eco_scan.py``     The ECO's chain description against the start's and the DEF         The new flops in one chain, every start flop
+                                                                                                 kept, eight chains
+``scripts/scan_shift``      A pattern through every chain of the ECO netlist                     Every chain returns its pattern
+=========================== ==================================================================== ===============================================
+
+``make eco-checks`` compares revision B's 1.1 layout with the base's, for revision B's own bounds, and ``make eco2-equiv`` proves each ECO netlist equal to the RTL, with the new flops given their synthesized names (``scripts/eco_names.py``). The ECO's finish step also checks the arrivals itself (``eco/eco2_clocks.py``), so a layout that moves a clock pin by more than 1 ps is never written. The tests in ``tests/test_eco_checks.py`` give each script bad inputs: a removal the patch does not list and a listed one not made, a new clock pin on a leaf of another gate or above the leaves, the new flops split over two chains, a start flop lost from its chain, a new flop without scan, and a register missing from the netlist that ``eco_names.py`` renames.
