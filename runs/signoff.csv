@@ -10,10 +10,10 @@ mre,bench_node_rate,1
 mre,bench_node_rate_blocked,0.9804
 mre,bench_request_rate,1.0002
 mre,bench_request_rate_blocked,1.0002
-mre,cell_area_um2,7062.96
+mre,cell_area_um2,7063.69
 mre,core_area_um2,29989.5
 mre,die_area_um2,31525.6
-mre,eco2_changed_pct,0.045328
+mre,eco2_changed_pct,0.0582788
 mre,excepted_endpoints,194
 mre,exceptions,8
 mre,hold_slack_ns,0.004818
