@@ -35,17 +35,17 @@ mre-revb,bench_node_rate,1
 mre-revb,bench_node_rate_blocked,0.9804
 mre-revb,bench_request_rate,1.0002
 mre-revb,bench_request_rate_blocked,1.0002
-mre-revb,cell_area_um2,7059.96
+mre-revb,cell_area_um2,7063.69
 mre-revb,core_area_um2,29989.5
 mre-revb,die_area_um2,31525.6
-mre-revb,eco_changed_pct,0
+mre-revb,eco2_changed_pct,0.0582788
 mre-revb,excepted_endpoints,194
 mre-revb,exceptions,8
-mre-revb,hold_slack_ns,0.008762
+mre-revb,hold_slack_ns,0.004918
 mre-revb,max_delays_ns,1.111
 mre-revb,period_ns,1.111
-mre-revb,power_mw,77.7917
-mre-revb,setup_slack_ns,0.087215
-mre-revb,synth_cells,34785
-mre-revb,timed_endpoints,48282
-mre-revb,wire_length_um,378630
+mre-revb,power_mw,77.7974
+mre-revb,setup_slack_ns,0.087216
+mre-revb,synth_cells,34309
+mre-revb,timed_endpoints,48302
+mre-revb,wire_length_um,380766
