@@ -17,7 +17,7 @@ Sign-off 1.6d::
 
 The electrical items are the open row of ``signoff/pending``: 22 pins over the 160 ps limit at SS, 4 at TT and 2 at FF, in both modes and both revisions, all on nets of the 1.0 layout that the patch taps and on the new gates that they drive (Run 18). The worst is 299.1 ps at SS, at the input of ``eco2_g4``.
 
-The record check failed because ``runs/signoff.csv`` was not yet written from the layout of this run. For the base it held ``eco2_changed_pct`` of an iteration before the electrical repair, and for revision B the figure of release 1.0's I/O ECO (``eco_changed_pct``) in place of release 1.1's. Both were recorded afterwards on the same layouts (commits 93c45e3 and the next). Every other recorded figure, the slacks included, was within its 2%. The release bars were not run from this build.
+The record check failed because ``runs/signoff.csv`` was not yet written from the layout of this run. For the base it held ``eco2_changed_pct`` of an iteration before the electrical repair, and for revision B the figure of release 1.0's I/O ECO (``eco_changed_pct``) in place of release 1.1's. Both were recorded afterwards on the same layouts: the base's ECO figures by a partial run (commit 93c45e3), and revision B's by a whole ``--record`` run (commit 832ade4), which gave ``SIGNOFF OPEN mre-revb: 28 passed; open: electrical``. Every other recorded figure, the slacks included, was within its 2%. The release bars then ran on the same build, checked out at commit 832ade4, whose changes from cc01e09 are the record and documents only (below).
 
 Everything else passed in both revisions, among it ``frozen`` (7 of 7), ``goals`` (7 of 7, the 0.5% bound and no removal among them), ``equiv``, ``rtl``, ``gatesim``, ``slack``, ``clocks``, ``drc`` and ``lvs``.
 
