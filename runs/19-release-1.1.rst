@@ -19,6 +19,16 @@ The electrical items are the open row of ``signoff/pending``: 22 pins over the 1
 
 The record check failed because ``runs/signoff.csv`` was not yet written from the layout of this run. For the base it held ``eco2_changed_pct`` of an iteration before the electrical repair, and for revision B the figure of release 1.0's I/O ECO (``eco_changed_pct``) in place of release 1.1's. Both were recorded afterwards on the same layouts: the base's ECO figures by a partial run (commit 93c45e3), and revision B's by a whole ``--record`` run (commit 832ade4), which gave ``SIGNOFF OPEN mre-revb: 28 passed; open: electrical``. Every other recorded figure, the slacks included, was within its 2%. The release bars then ran on the same build, checked out at commit 832ade4, whose changes from cc01e09 are the record and documents only (below).
 
+The release bars of the base revision, on the same build at commit 832ade4::
+
+    SIGNOFF FAIL mre (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
+        note: survivor 13 (all): rtl/mre.sv:126: g_quad[0].u_quadrant.rst stuck at 1 in 'rst | path_active', in the logic of expander_enable_d
+        note: survivor 97 (control): rtl/mre_tables.sv:114: u_tables.finish inverted as the condition of 'abandon <= 1'b0;', in the logic of u_tables.abandon
+
+At a release nothing may be open, so the pending row no longer holds the electrical items and they fail. The record check passed on the rows written since. The mutant bars read 29 of 30 over all modules and 19 of 20 in control logic by the main bench alone, with the survivors of release 1.0.
+
+Revision B's release bars ran after the base's on the same build; their verdict is added below when the run has ended.
+
 Everything else passed in both revisions, among it ``frozen`` (7 of 7), ``goals`` (7 of 7, the 0.5% bound and no removal among them), ``equiv``, ``rtl``, ``gatesim``, ``slack``, ``clocks``, ``drc`` and ``lvs``.
 
 Own checks
@@ -67,4 +77,4 @@ Chain 1 length                      1,097            1,101
 
 Revision B's figures equal the base's but for its own constraints. The hold slack fell to 4.9 ps at FF, still met. The worst hold path was not read in this run.
 
-CI (``bash .ci/run`` in a fresh clone of commit 4e6094a with an empty HOME) passed in 6.1 minutes. The commits after it change the patch stage's prerequisite and documents only, and CI does not run the ECO.
+CI (``bash .ci/run`` in a fresh clone with an empty HOME) passed in 6.1 minutes on commit 4e6094a and in 5.8 minutes on commit cfcbbd9.
