@@ -27,7 +27,7 @@ The release bars of the base revision, on the same build at commit 832ade4::
 
 At a release nothing may be open, so the pending row no longer holds the electrical items and they fail. The record check passed on the rows written since. The mutant bars read 29 of 30 over all modules and 19 of 20 in control logic by the main bench alone, with the survivors of release 1.0.
 
-Revision B's release bars ran after the base's on the same build; their verdict is added below when the run has ended.
+Revision B's release bars did not run: sign-off refused the out folder (``SIGNOFF ERROR: ... holds files that signoff did not write; give another --out``), and there was no time left in the session for another run. By revision B's whole run with ``--record`` (SIGNOFF OPEN, electrical the only open item), its release bars would fail on the same electrical items as the base's.
 
 Everything else passed in both revisions, among it ``frozen`` (7 of 7), ``goals`` (7 of 7, the 0.5% bound and no removal among them), ``equiv``, ``rtl``, ``gatesim``, ``slack``, ``clocks``, ``drc`` and ``lvs``.
 
