@@ -77,7 +77,9 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	mkdir -p $(MRE_BUILD)/floorplan
 	$(PYTHON) flow/outline.py $(BASE_NETLIST) --platform $(PLATFORM_DIR) \
 	  --mk $(MRE_BUILD)/floorplan/outline.mk --json $(MRE_BUILD)/floorplan/outline.json
-	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -121,7 +123,9 @@ $(STAMPS)/route.sha: FORCE | $(GRT_DB)
 	$(call stamp,$(GRT_DB) $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS),$(ORFS))
 
 $(ROUTE_DB): $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null 2>&1 || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
+	for target in do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; do \
+	  $(ORFS) $$target > /dev/null 2>&1 || { tail -30 $(LOGS)/5_2_route.log; exit 1; }; \
+	done
 	grep -h 'Number of violations\|Total wire length =' $(LOGS)/5_2_route.log | tail -2
 
 route: $(ROUTE_DB)
