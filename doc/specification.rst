@@ -666,7 +666,7 @@ Starting point
 
 The 1.0 layouts are rebuilt from committed files. The layout flow lays out the kept 1.0 netlist ``release/1.0/mre.v``, not the present RTL's synthesis. Its SHA-256 is in ``release/1.0/SHA256SUMS`` and is checked before the file is copied into the build folder, so ``make final`` and ``make eco`` give the signed-off 1.0 layouts of both revisions byte for byte. Before it starts, the ECO checks each revision's 1.0 final DEF against the SHA-256 kept for it in ``eco/eco2_start.sha256``, so it can't patch a layout that differs from the signed-off one. The present RTL's synthesis (``make synth``) is used to find the patch, in the equivalence proofs and as sign-off's synthesized netlist.
 
-The patch is the logic that the present synthesis has and the 1.0 netlist lacks. It holds the four flag flops (``eco2_dropped_0`` to ``eco2_dropped_3``, scan flops) and 17 gates that set and clear them and put them on the read data of ``STATUS``. The read-data registers of bits 6:3 are reconnected to the new gates. The patch reuses 17 nets that the 1.0 netlist already has, each proved equal to the net of the new synthesis that it stands for, and it removes no cell. New cells are named ``eco2_*``, and buffers that the ECO's timing repair adds ``eco2_buf_*``.
+The patch is the logic that the present synthesis has and the 1.0 netlist lacks. It holds the four flag flops (``eco2_dropped_0`` to ``eco2_dropped_3``, scan flops) and 17 gates that set and clear them and put them on the read data of ``STATUS``. The read-data registers of bits 6:3 are reconnected to the new gates. The patch reuses 17 nets that the 1.0 netlist already has, each proved equal to the net of the new synthesis that it stands for, and it removes no cell. New cells are named ``eco2_*``: isolation buffers that the apply step adds ``eco2_iso_*``, and buffers that the ECO's repair adds ``eco2_buf_*``.
 
 What the ECO may change
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,12 +674,13 @@ What the ECO may change
 ==================== ==============================================================================================
 Item                 Rule
 ==================== ==============================================================================================
-Cells                The patch's cells and repair buffers are added in free sites. No existing cell moves.
-                     A cell may be removed only when the patch lists it as replaced.
+Cells                The patch's cells, isolation buffers and repair buffers are added in free sites. No existing
+                     cell moves. A cell may be removed only when the patch lists it as replaced.
 Clock tree           No clock buffer or clock gate is added, removed, resized or moved. Each new flop's clock pin
                      joins an existing leaf net of the gated clock that clocks the ``u_tables.status`` flops.
-Wiring               The patch's nets, the reconnected nets and the leaf nets that gain a sink are routed again.
-                     Every other net keeps its wires.
+Wiring               New nets and nets that lose a pin are routed anew. Nets that only gain a pin (clock leaves,
+                     and 1.0 data nets that the patch taps) keep their wires and get a branch. Every other net
+                     keeps its wires.
 Scan                 The new flops are stitched into one chain, the other chains stay as they are.
 Ports, pins, outline Unchanged, and revision B keeps link 3 on the south edge.
 ==================== ==============================================================================================
@@ -710,5 +711,11 @@ Latency and rates                                 the Targets table             
 ================================================= ================================================= ==========================
 
 The ``STATUS`` flops share one leaf, driven by a BUFx4. One more flop there moves its other sinks by about 1.5 ps at SS, so the new flops go on other leaves of the same gate (``u_tables_gate``), which have BUFx6f drivers. The apply step estimates each leaf's shift from the driver's resistance and the added load and takes only leaves under 0.8 ps, since the extracted shift has come out up to 14% above the estimate. It then puts the flop beside that leaf's sinks. The leaves with room lie 15 to 90 um from the table engine's logic, which lengthens the new data wires but costs no slack that binds.
+
+The patch taps 17 nets of the 1.0 layout. Many are a weak driver (a register's ``QN``, a small gate) with a repair buffer beside it that carries the signal on, and the patch's gates lie 10 to 95 um away. Wired straight to those gates, such a net broke the 160 ps transition limit at its own sinks, and routing it anew made it slower (Run 18). So a tapped net keeps its 1.0 wiring, and where a new pin lies more than 10 um from that wiring, a BUFx4 isolation buffer (``eco2_iso_*``) beside the nearest point of the wiring takes all of the net's new loads. The tapped net then gains only the buffer's input and a branch of a few um, routed with its wiring held (Run 20). The buffer's own net is new, and the repair may buffer it further.
+
+New nets are routed with three times the usual spacing from every other wire, on M2 and M3, below the clock wiring. The macros block M1 to M4, and the walker's node memory stands 167 um tall across the block, so a new net whose pins' box meets a macro may use M2 to M7, still kept apart: the quadrant 1 drop signal, 85 um from the patch, came out at 224 um on the low layers, round the node memory.
+
+The repair of the patch's nets holds every path of the patch to the worst hold slack of the 1.0 layout (8.7 ps at FF, as the apply step reads it), not just to zero, so that the chip's flat timing, in which a block's hold reads a few ps worse than alone, finds nothing worse in 1.1 than in 1.0.
 
 Revision B's own bounds still hold between the two release 1.1 layouts: link 3's pins on the south edge with the 590 ps and 555 ps budgets in its constraints, at most 3% of the base's placed cells added, moved or resized and none removed, and clock arrivals within 1 ps of the base's. Sign-off's frozen check of revision B now starts from revision B's own 1.0 layout, so ``make eco-checks`` judges these bounds. Each check is described in the checks page (Umangite-MRE checks).

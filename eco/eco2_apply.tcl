@@ -18,6 +18,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(MRE_ECO2_START)/mre_$corner.spef }
 set_propagated_clock [all_clocks]
 puts [eco2_slack_line "eco2_apply: start"]
+# The worst hold slack of the start, over both corners, which the repair
+# step holds every path of the patch to
+set start_hold {}
+foreach { setup hold } [eco2_slacks] { lappend start_hold $hold }
+set start_hold [format %.3f [tcl::mathfunc::min {*}$start_hold]]
 
 # Budget of changed cells: a share of the base's cells, fill left out
 set base_cells 0
@@ -635,6 +640,67 @@ foreach inst [lsort -command { apply { { a b } { expr { [[$b getMaster] getWidth
   place_at $inst $x $y
 }
 
+# Tapped nets
+# A net of the 1.0 layout that gains loads of the patch, and loses none,
+# keeps its wiring and gets branches to the new pins, as the clock leaves
+# do. Many of them are short: a weak driver (a register's QN, a small gate)
+# beside a repair buffer that carries the signal on. New loads tens of um
+# away would put that wire on the driver and break the 160 ps transition
+# limit at its sinks, and routing such a net anew made it slower. So where
+# a new pin lies more than iso_reach from the net's wiring, a buffer beside
+# the point of the wiring nearest to the new pins takes every new load of
+# the net, and the net itself gains only the buffer's input and a branch of
+# a few um. The buffer's own net is new, and the repair step may buffer it.
+set iso_reach [expr { 10 * $dbu }]
+set iso_master BUFx4_ASAP7_75t_R
+set iso_report {}
+changes
+foreach name [lsort [dict keys $gained]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [dict exists $lost $name] || [string match eco2_* $name] } { continue }
+  if { [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } { continue }
+  set before [dict get $original $name]
+  set new_pins {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if { [lsearch -exact $before $pin] >= 0 } { continue }
+    lassign [$iterm getAvgXY] found px py
+    if { !$found } { lassign [eco2_centre [$iterm getInst]] px py }
+    lappend new_pins [list $iterm $px $py]
+    if { [wire_distance $net $px $py] > $iso_reach } { set far 1 }
+  }
+  if { !$far } { continue }
+  # The point of the wiring nearest to the new pins' centre
+  set cx 0
+  set cy 0
+  foreach entry $new_pins { incr cx [lindex $entry 1]; incr cy [lindex $entry 2] }
+  set cx [expr { $cx / [llength $new_pins] }]
+  set cy [expr { $cy / [llength $new_pins] }]
+  set best {}
+  foreach box [wire_boxes $net] {
+    lassign $box x0 y0 x1 y1
+    set px [expr { min(max($cx, $x0), $x1) }]
+    set py [expr { min(max($cy, $y0), $y1) }]
+    set distance [expr { abs($px - $cx) + abs($py - $cy) }]
+    if { $best eq "" || $distance < [lindex $best 0] } { set best [list $distance $px $py] }
+  }
+  lassign $best distance px py
+  set index [llength $iso_report]
+  set iso_net [patch_net eco2_iso_${index}_y]
+  foreach entry $new_pins { hook [lindex $entry 0] $iso_net }
+  set inst [patch_inst eco2_iso_$index $iso_master [dict create A $name Y eco2_iso_${index}_y]]
+  place_at $inst $px $py
+  lassign [eco2_centre $inst] bx by
+  set line [format "eco2_iso_%d on %s at (%.1f, %.1f), %.1f um from the wiring, for %d new pins %.1f um from it" \
+    $index $name [eco2_um $bx] [eco2_um $by] [eco2_um [wire_distance $net $bx $by]] [llength $new_pins] [eco2_um $distance]]
+  lappend iso_report $line
+  puts "eco2_apply: $line"
+}
+if { [llength $new_insts] > $budget } {
+  error "eco2_apply: the patch and its isolation buffers add [llength $new_insts] cells, over the budget of $budget"
+}
+
 # Legality, with every existing cell locked
 set shifted [eco2_legalize $new_insts]
 set moved_base [lsearch -all -inline -not -glob $shifted eco2_*]
@@ -644,13 +710,15 @@ eco2_global_connect
 check_placement -verbose
 
 # Wiring
-# Every data net that gained or lost a pin loses its wiring and is routed
-# anew, under the route step's spacing rule that keeps new wires off the
-# clock wires; a wire may also still touch a pin that left the net. Clock
-# leaf nets only gain pins, keep their wiring, and get branches.
+# A data net that lost a pin loses its wiring and is routed anew, under the
+# route step's spacing rule that keeps new wires off the clock wires, since
+# a wire may still touch the pin that left it. Clock leaf nets and data nets
+# of the 1.0 layout that only gained pins keep their wiring and get
+# branches.
 changes
 set route [dict create]
 set clocks {}
+set branches {}
 foreach name [concat [dict keys $gained] [dict keys $lost]] {
   set net [$block findNet $name]
   if { $net eq "NULL" || [dict exists $route $name] } { continue }
@@ -658,8 +726,13 @@ foreach name [concat [dict keys $gained] [dict keys $lost]] {
   if { [$net getSigType] eq "CLOCK" } {
     if { [dict exists $lost $name] } { error "eco2_apply: clock net $name lost a pin" }
     lappend clocks $name
+    lappend branches $name
   } elseif { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+    if { [dict exists $lost $name] } {
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      lappend branches $name
+    }
   }
 }
 
@@ -675,12 +748,16 @@ file mkdir $out
 eco2_write_lines $out/2_apply.cells.new $changes
 eco2_write_lines $out/2_apply.nets.new [dict keys $route]
 eco2_write_lines $out/2_apply.clocks.new $clocks
+eco2_write_lines $out/2_apply.branches.new $branches
+eco2_write_lines $out/2_apply.iso.txt.new $iso_report
+eco2_write_lines $out/2_apply.hold.new [list $start_hold]
 eco2_write_lines $out/2_apply.chain.new $insertion
 eco2_write_lines $out/2_apply.clock.txt.new $clock_report
 write_def $out/2_apply.def.new
-foreach name { 2_apply.cells 2_apply.nets 2_apply.clocks 2_apply.chain 2_apply.clock.txt 2_apply.def } {
+foreach name { 2_apply.cells 2_apply.nets 2_apply.clocks 2_apply.branches 2_apply.iso.txt 2_apply.hold 2_apply.chain 2_apply.clock.txt 2_apply.def } {
   file rename -force $out/$name.new $out/$name
 }
 puts "eco2_apply: [llength $new_insts] cells added ([llength $registers] registers), 0 moved, 0 resized,\
   [llength $removed] removed, [llength $dropped_nets] nets removed, $fill_removed fill cells taken out;\
-  [dict size $route] nets to route, [llength $clocks] of them clock nets; budget $budget cells"
+  [dict size $route] nets to route, [llength $clocks] of them clock nets and [expr { [llength $branches] - [llength $clocks] }]\
+  data nets that keep their wiring; [llength $iso_report] isolation buffers; budget $budget cells"

@@ -1,6 +1,6 @@
 # Timing of the patched and routed design on extracted parasitics, and data
 # buffers on the patch's nets where a path misses
-foreach name { MRE_ECO2_IN_DEF MRE_ECO2_PATCH_NETS MRE_ECO2_OUT MRE_ECO2_STEM MRE_ECO2_REPAIR_ROUND } {
+foreach name { MRE_ECO2_IN_DEF MRE_ECO2_PATCH_NETS MRE_ECO2_HOLD MRE_ECO2_OUT MRE_ECO2_STEM MRE_ECO2_REPAIR_ROUND } {
   if { ![info exists ::env($name)] } { error "eco2_repair: $name is not set" }
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,14 +30,22 @@ foreach delay { max min } {
 }
 
 # Setup is repaired to the flow's own margin, which the base was repaired
-# to, since the extracted layout of the finish step reads a little worse;
-# hold only where it misses, since the base itself meets hold at FF by less
-# than the flow's hold margin.
+# to, since the extracted layout of the finish step reads a little worse.
+# Hold is repaired to the worst hold slack of the 1.0 layout (the apply
+# step's reading of the start, 8.7 ps at FF), not to the flow's hold margin,
+# which the base itself meets at FF by less: so no path of the patch holds
+# by less than the block did. A block's hold reads a few ps worse in the
+# chip's flat timing than alone, so what the patch takes from it counts.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin [lindex [eco2_read_lines $::env(MRE_ECO2_HOLD)] 0]
+if { ![string is double -strict $hold_margin] || $hold_margin < 0 } {
+  error "eco2_repair: no hold slack of the start in $::env(MRE_ECO2_HOLD)"
+}
+puts "eco2_repair: hold is held to the start's worst, $hold_margin ps"
 lassign {0 0} setup_missed hold_missed
 foreach { setup hold } [eco2_slacks] {
   if { $setup < $setup_margin } { set setup_missed 1 }
-  if { $hold < 0 } { set hold_missed 1 }
+  if { $hold < $hold_margin } { set hold_missed 1 }
 }
 # Electrical limits of the constraints: the patch's long nets can break the
 # 160 ps transition limit, which sign-off's electrical check holds at SS.
@@ -93,9 +101,9 @@ if { $setup_missed || $hold_missed || $electrical_missed } {
 
   # Repair
   # No pin swaps, no cloned gates and none of the late steps that change the
-  # clock tree. Hold repair also pads ends elsewhere that meet hold narrowly,
-  # so it runs only when hold misses. Inverters are barred, so that every
-  # new cell is a data buffer.
+  # clock tree. Hold repair runs only when a path holds by less than the
+  # start's worst, and can pad only the patch's nets. Inverters are barred,
+  # so that every new cell is a data buffer.
   set_dont_use [concat $::env(DONT_USE_CELLS) INV*]
   # The area of a few buffers counts for nothing against the slack of a
   # signed-off block.
@@ -124,14 +132,14 @@ if { $setup_missed || $hold_missed || $electrical_missed } {
     puts [eco2_slack_line "eco2_repair: after the electrical repair"]
     foreach { setup hold } [eco2_slacks] {
       if { $setup < $setup_margin } { set setup_missed 1 }
-      if { $hold < 0 } { set hold_missed 1 }
+      if { $hold < $hold_margin } { set hold_missed 1 }
     }
   }
   if { $setup_missed } {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -setup_margin $setup_margin
   }
   if { $hold_missed } {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
   }
   foreach inst $held { $inst setPlacementStatus PLACED }
   report_checks -path_delay max -format full_clock_expanded -digits 1
@@ -223,6 +231,7 @@ if { $setup_missed || $hold_missed || $electrical_missed } {
 eco2_write_lines $out/$stem.cells.new [lmap entry $changed { join $entry "\t" }]
 eco2_write_lines $out/$stem.nets.new [dict keys $nets]
 eco2_write_lines $out/$stem.clocks.new {}
+eco2_write_lines $out/$stem.branches.new {}
 # An unchanged design goes on as it came, byte for byte, dated now.
 if { [dict size $nets] } {
   write_def $out/$stem.def.new
@@ -230,5 +239,5 @@ if { [dict size $nets] } {
   file copy -force $::env(MRE_ECO2_IN_DEF) $out/$stem.def.new
   file mtime $out/$stem.def.new [clock seconds]
 }
-foreach name [lmap suffix { cells nets clocks def } { string cat $stem . $suffix }] { file rename -force $out/$name.new $out/$name }
+foreach name [lmap suffix { cells nets clocks branches def } { string cat $stem . $suffix }] { file rename -force $out/$name.new $out/$name }
 puts "eco2_repair: [expr { max(0, [llength $changed] - 1) }] buffers added, 0 cells resized or moved, [dict size $nets] nets to route"

@@ -1,9 +1,10 @@
-# Routing of the nets in MRE_ECO2_NETS in a scratch session. Data nets are
-# routed with every other net held, clock nets included. Clock nets, the
-# leaf nets that gained sinks, are routed in a session of their own with
-# the other clock nets held, and keep their wiring but for the branches to
-# the new clock pins: with the data nets held too, the router lays a leaf
-# net anew rather than add a branch.
+# Routing of the nets in MRE_ECO2_NETS in a scratch session. Nets without
+# wiring (new nets, and nets that lost a pin) are routed with every other
+# net held, clock nets included. Nets with wiring (the clock leaf nets that
+# gained sinks, and the 1.0 data nets that gained loads) are routed in a
+# branch session of their own with the other clock nets held, and keep
+# their wiring but for the branches to the new pins: with the data nets
+# held too, the router lays such a net anew rather than add a branch.
 foreach name { MRE_ECO2_IN_DEF MRE_ECO2_NETS MRE_ECO2_OUT_DEF } {
   if { ![info exists ::env($name)] } { error "eco2_route: $name is not set" }
 }
@@ -11,18 +12,22 @@ source $::env(MRE_ROOT)/eco/eco2_procs.tcl
 eco2_read_design $::env(MRE_ECO2_IN_DEF)
 
 set free [dict create]
-set clock_session 1
+set wired 0
 foreach name [eco2_read_lines $::env(MRE_ECO2_NETS)] {
   set net [$block findNet $name]
   if { $net eq "NULL" } { error "eco2_route: net $name to route is not in the design" }
-  if { [$net getSigType] ne "CLOCK" } {
-    set clock_session 0
-  } elseif { [$net getWire] eq "NULL" } {
+  if { [$net getWire] ne "NULL" } {
+    incr wired
+  } elseif { [$net getSigType] eq "CLOCK" } {
     error "eco2_route: clock net $name has no wiring"
   }
   dict set free $name 1
 }
 if { ![dict size $free] } { error "eco2_route: no nets to route" }
+if { $wired != 0 && $wired != [dict size $free] } {
+  error "eco2_route: $wired of the [dict size $free] nets to route have wiring; a session routes nets with wiring or without"
+}
+set branch_session [expr { $wired != 0 }]
 set wanted [dict size $free]
 
 # Held nets
@@ -33,7 +38,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [eco2_top_level [$inst getMaster]] [$inst getName]]
 }
-set held [eco2_hold_nets free $boxes $clock_session]
+set held [eco2_hold_nets free $boxes $branch_session]
 eco2_write_lines $::env(MRE_ECO2_OUT_DEF).free [dict keys $free]
 set clocks [llength [lsearch -all -inline -exact [lmap net $held { $net getSigType }] CLOCK]]
 puts "eco2_route: [llength $held] nets held as special nets, $clocks of them clock nets; $wanted nets to route,\
@@ -47,7 +52,7 @@ puts "eco2_route: [llength $held] nets held as special nets, $clocks of them clo
 # times the spacing from every other wire for this session, and stay below
 # the clock layers (M4 and up), where the clock trunks run long. Clock leaf
 # nets are routed in a session of their own, since nets kept apart push
-# free clock wires aside.
+# free clock wires aside. The branch session routes no net anew.
 source $::env(FASTROUTE_TCL)
 source $::env(MRE_ROOT)/flow/pre_global_route.tcl
 create_ndr -name eco2_apart -spacing *3
@@ -57,13 +62,51 @@ set low_layers "$::env(MIN_ROUTING_LAYER)-[[$tech findRoutingLayer [expr { $cloc
 set apart {}
 foreach name [dict keys $free] {
   set net [$block findNet $name]
-  if { !$clock_session && [$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" } {
+  if { !$branch_session && [$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" } {
     assign_ndr -ndr eco2_apart -net $name
     lappend apart $net
   }
 }
-if { [llength $apart] } { set_net_routing -layers $low_layers [get_nets [lmap net $apart { $net getName }]] }
-puts "eco2_route: [llength $apart] nets routed anew on $low_layers, kept apart from other wires"
+# The macros block M1 to M4, and the walker's node memory stands 167 um
+# tall across the block, so a net whose pins lie on two sides of a macro
+# would go round it on the low layers: a 85 um drop signal came out at
+# 224 um and broke the transition limit. A new net whose pins' box meets a
+# macro may use every layer, still apart from other wires.
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } { lappend macros [$inst getBBox] }
+}
+set all_layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+set low {}
+set high {}
+foreach net $apart {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    if { ![llength $box] } {
+      set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr { min($x0, [$cell xMin]) }] [expr { min($y0, [$cell yMin]) }] \
+        [expr { max($x1, [$cell xMax]) }] [expr { max($y1, [$cell yMax]) }]]
+    }
+  }
+  set crosses 0
+  if { [llength $box] } {
+    lassign $box x0 y0 x1 y1
+    foreach macro $macros {
+      if { [$macro xMin] < $x1 && [$macro xMax] > $x0 && [$macro yMin] < $y1 && [$macro yMax] > $y0 } {
+        set crosses 1
+        break
+      }
+    }
+  }
+  if { $crosses } { lappend high [$net getName] } else { lappend low [$net getName] }
+}
+if { [llength $low] } { set_net_routing -layers $low_layers [get_nets $low] }
+if { [llength $high] } { set_net_routing -layers $all_layers [get_nets $high] }
+puts "eco2_route: [llength $apart] nets routed anew and kept apart from other wires, [llength $low] on $low_layers\
+  and [llength $high] across a macro on $all_layers[expr { [llength $high] ? " ([join $high {, }])" : "" }]"
 global_route -verbose
 detailed_route -output_drc $::env(MRE_ECO2_OUT_DEF).drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

@@ -3,9 +3,10 @@
 
 # As eco/splice_nets.py, with two differences. The scratch session held
 # every net but those to route as special nets, not only the clock nets,
-# and the clock leaf nets that gained sinks were routed. Their wiring is taken
-# from it, and every wire and via that they had before must still be there,
-# so that the existing sinks keep the wiring they were timed with. The
+# and nets that keep their wiring (clock leaf nets that gained sinks, data
+# nets of the 1.0 layout that gained loads) were routed. Their wiring is
+# taken from it, and every wire and via that they had before must still be
+# there, so that the existing sinks keep the wiring they were timed with. The
 # router cleans up metal patches (the RECT pieces) as it goes, so a patch
 # that it took away is reported, not refused.
 
@@ -122,7 +123,7 @@ def main():
     parser.add_argument("routed", help="DEF of the scratch session, held nets as special nets")
     parser.add_argument("out", help="spliced DEF")
     parser.add_argument("--wanted", required=True, help="file of the nets, one a line, that had to be routed")
-    parser.add_argument("--clocks", required=True, help="file of the clock nets that were routed, not held")
+    parser.add_argument("--keep", required=True, help="file of the wired nets that were routed with their wiring kept")
     parser.add_argument("--free", required=True, help="file of the nets that the scratch session did not hold")
     parser.add_argument("--nets", help="file that gets the names of the spliced nets")
     args = parser.parse_args()
@@ -148,7 +149,7 @@ def main():
     routed = entries(section(routed_text, "NETS", args.routed), args.routed)
     special = entries(section(routed_text, "SPECIALNETS", args.routed), args.routed)
     wanted = read(args.wanted).split()
-    free = set(read(args.clocks).split())
+    free = set(read(args.keep).split())
     movable = set(read(args.free).split())
     if not set(wanted) <= movable:
         fail(f"nets to route that the scratch session held: {sorted(set(wanted) - movable)[:5]}")
@@ -162,10 +163,11 @@ def main():
     clocks = {name for name, chunk in patched.items() if "+ USE CLOCK" in chunk}
     if not clocks:
         fail(f"{args.patched}: no clock nets")
-    if not free <= clocks:
-        fail(f"routed clock nets that are no clock nets of {args.patched}: {sorted(free - clocks)[:5]}")
+    unwired = sorted(name for name in free if name not in patched or "+ ROUTED" not in patched[name])
+    if unwired:
+        fail(f"nets to keep their wiring that have none in {args.patched}: {unwired[:5]}")
     if not free <= set(wanted):
-        fail(f"routed clock nets that are not among the nets to route: {sorted(free - set(wanted))[:5]}")
+        fail(f"nets to keep their wiring that are not among the nets to route: {sorted(free - set(wanted))[:5]}")
     unknown = sorted(set(wanted) - set(routed))
     if unknown:
         fail(f"{len(unknown)} nets to route are not in the DEF, such as {unknown[:5]}")
@@ -190,15 +192,15 @@ def main():
     if specials:
         fail(f"{len(specials)} nets to route are special in the scratch DEF, such as {specials[:5]}")
 
-    # The routed clock nets keep every wire and via they had.
+    # The nets routed with their wiring keep every wire and via they had.
     for name in sorted(free):
         if name in special:
-            fail(f"routed clock net {name} is special in the scratch DEF")
+            fail(f"net {name}, routed with its wiring, is special in the scratch DEF")
         lost, patches, lost_length, length = lost_wiring(patched[name], routed[name], name)
         if lost_length > 0.1 * length:
-            fail(f"clock net {name} lost {lost_length} of its {length} units of wire, such as {lost[:3]}")
+            fail(f"net {name} lost {lost_length} of its {length} units of wire, such as {lost[:3]}")
         if lost or patches:
-            print(f"eco2_splice: clock net {name} lost {len(lost)} wires and vias ({lost_length} of {length} units "
+            print(f"eco2_splice: net {name} lost {len(lost)} wires and vias ({lost_length} of {length} units "
                   f"of wire) and {len(patches)} metal patches: {'; '.join(lost + patches)}")
 
     changed = [name for name in patched if name not in held and routed[name] != patched[name]]
@@ -213,7 +215,7 @@ def main():
     if set(others) - movable:
         fail(f"held nets changed in the scratch session, such as {sorted(set(others) - movable)[:5]}")
     print(f"eco2_splice: {len(changed)} nets spliced, {len(set(changed) & set(wanted))} of the {len(wanted)} to route "
-          f"({len(free)} clock nets with their wiring kept) and {len(others)} of the {len(movable - set(wanted))} "
+          f"({len(free)} with their wiring kept) and {len(others)} of the {len(movable - set(wanted))} "
           f"others left free" + (f" ({', '.join(others)})" if others else "")
           + f"; {len(held)} nets held, {len(clocks - free)} of them clock nets")
 

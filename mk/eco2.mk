@@ -64,12 +64,13 @@ define eco2_stage
 	$(call stamp,$(1),$(2))
 endef
 
-# Route of the nets in $(1).nets: the data nets in a scratch session with
-# every other net held, then the clock leaf nets of $(1).clocks in another,
+# Route of the nets in $(1).nets: those without wiring in a scratch session
+# with every other net held, then those with wiring to keep, $(1).branches
+# (clock leaf nets and 1.0 data nets that gained pins), in a branch session,
 # each followed by the splice of its wiring. $(1) is the input stem and $(2)
 # the output stem in the work folder.
 define eco2_route
-	grep -vxF -f $(ECO2_WORK)/$(1).clocks $(ECO2_WORK)/$(1).nets > $(ECO2_WORK)/$(2)_data.nets || true
+	grep -vxF -f $(ECO2_WORK)/$(1).branches $(ECO2_WORK)/$(1).nets > $(ECO2_WORK)/$(2)_data.nets || true
 	if [ -s $(ECO2_WORK)/$(2)_data.nets ]; then \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_$(2)_data \
 	    MRE_ECO2_IN_DEF=$(ECO2_WORK)/$(1).def MRE_ECO2_NETS=$(ECO2_WORK)/$(2)_data.nets \
@@ -77,24 +78,24 @@ define eco2_route
 	    || { tail -30 $(ECO2_LOGS)/eco2_$(2)_data.log; exit 1; }; \
 	  grep -h '^eco2_route:' $(ECO2_LOGS)/eco2_$(2)_data.log; \
 	  $(PYTHON) eco/eco2_splice.py $(ECO2_WORK)/$(1).def $(ECO2_WORK)/$(2)_data_scratch.def $(ECO2_WORK)/$(2)_data.def \
-	    --wanted $(ECO2_WORK)/$(2)_data.nets --clocks /dev/null --free $(ECO2_WORK)/$(2)_data_scratch.def.free \
+	    --wanted $(ECO2_WORK)/$(2)_data.nets --keep /dev/null --free $(ECO2_WORK)/$(2)_data_scratch.def.free \
 	    --nets $(ECO2_WORK)/$(2)_data.spliced || exit 1; \
 	else \
 	  cp $(ECO2_WORK)/$(1).def $(ECO2_WORK)/$(2)_data.def; : > $(ECO2_WORK)/$(2)_data.spliced; \
 	fi
-	if [ -s $(ECO2_WORK)/$(1).clocks ]; then \
-	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_$(2)_clocks \
-	    MRE_ECO2_IN_DEF=$(ECO2_WORK)/$(2)_data.def MRE_ECO2_NETS=$(ECO2_WORK)/$(1).clocks \
-	    MRE_ECO2_OUT_DEF=$(ECO2_WORK)/$(2)_clocks_scratch.def > /dev/null 2>&1 \
-	    || { tail -30 $(ECO2_LOGS)/eco2_$(2)_clocks.log; exit 1; }; \
-	  grep -h '^eco2_route:' $(ECO2_LOGS)/eco2_$(2)_clocks.log; \
-	  $(PYTHON) eco/eco2_splice.py $(ECO2_WORK)/$(2)_data.def $(ECO2_WORK)/$(2)_clocks_scratch.def $(ECO2_WORK)/$(2).new.def \
-	    --wanted $(ECO2_WORK)/$(1).clocks --clocks $(ECO2_WORK)/$(1).clocks \
-	    --free $(ECO2_WORK)/$(2)_clocks_scratch.def.free --nets $(ECO2_WORK)/$(2)_clocks.spliced || exit 1; \
+	if [ -s $(ECO2_WORK)/$(1).branches ]; then \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_$(2)_branches \
+	    MRE_ECO2_IN_DEF=$(ECO2_WORK)/$(2)_data.def MRE_ECO2_NETS=$(ECO2_WORK)/$(1).branches \
+	    MRE_ECO2_OUT_DEF=$(ECO2_WORK)/$(2)_branches_scratch.def > /dev/null 2>&1 \
+	    || { tail -30 $(ECO2_LOGS)/eco2_$(2)_branches.log; exit 1; }; \
+	  grep -h '^eco2_route:' $(ECO2_LOGS)/eco2_$(2)_branches.log; \
+	  $(PYTHON) eco/eco2_splice.py $(ECO2_WORK)/$(2)_data.def $(ECO2_WORK)/$(2)_branches_scratch.def $(ECO2_WORK)/$(2).new.def \
+	    --wanted $(ECO2_WORK)/$(1).branches --keep $(ECO2_WORK)/$(1).branches \
+	    --free $(ECO2_WORK)/$(2)_branches_scratch.def.free --nets $(ECO2_WORK)/$(2)_branches.spliced || exit 1; \
 	else \
-	  cp $(ECO2_WORK)/$(2)_data.def $(ECO2_WORK)/$(2).new.def; : > $(ECO2_WORK)/$(2)_clocks.spliced; \
+	  cp $(ECO2_WORK)/$(2)_data.def $(ECO2_WORK)/$(2).new.def; : > $(ECO2_WORK)/$(2)_branches.spliced; \
 	fi
-	sort -u $(ECO2_WORK)/$(2)_data.spliced $(ECO2_WORK)/$(2)_clocks.spliced > $(ECO2_WORK)/$(2).nets
+	sort -u $(ECO2_WORK)/$(2)_data.spliced $(ECO2_WORK)/$(2)_branches.spliced > $(ECO2_WORK)/$(2).nets
 	mv $(ECO2_WORK)/$(2).new.def $(ECO2_WORK)/$(2).def
 endef
 
@@ -136,10 +137,11 @@ $(CURDIR)/build/%_eco2/work/2_apply.def: $(CURDIR)/build/%_eco2/stamps/apply.sha
 	mkdir -p $(ECO2_BUILD)/scan
 	$(PYTHON) eco/eco2_patch.py chains $(ECO2_CHAINS) $(ECO2_WORK)/2_apply.chain $(ECO2_BUILD)/scan/chains.json
 
-# Route: the patch's nets, the clock leaf nets that gained sinks among them
+# Route: the patch's nets, the clock leaf nets and 1.0 data nets that gained
+# pins among them
 ECO2_ROUTE_INPUTS = eco/eco2_route.tcl eco/eco2_procs.tcl eco/eco2_splice.py flow/pre_global_route.tcl flow/config.mk
 $(CURDIR)/build/%_eco2/stamps/route.sha: FORCE | $(CURDIR)/build/%_eco2/work/2_apply.def
-	$(call eco2_stage,$(addprefix $(ECO2_WORK)/2_apply.,def nets clocks) $(ECO2_ROUTE_INPUTS),$(ECO2_ORFS))
+	$(call eco2_stage,$(addprefix $(ECO2_WORK)/2_apply.,def nets branches) $(ECO2_ROUTE_INPUTS),$(ECO2_ORFS))
 
 $(CURDIR)/build/%_eco2/work/3_route.def: $(CURDIR)/build/%_eco2/stamps/route.sha
 	$(call eco2_route,2_apply,3_route)
@@ -153,20 +155,20 @@ $(CURDIR)/build/%_eco2/work/3_route.def: $(CURDIR)/build/%_eco2/stamps/route.sha
 ECO2_REPAIR_INPUTS = eco/eco2_repair.tcl eco/eco2_procs.tcl flow/flow.sdc flow/config.mk
 define eco2_repair_round
 $(CURDIR)/build/%_eco2/stamps/repair$(1).sha: FORCE | $(CURDIR)/build/%_eco2/work/$(2).def
-	$$(call eco2_stage,$$(ECO2_WORK)/$(2).def $$(ECO2_WORK)/2_apply.nets $$(ECO2_FUNC_SDC) $$(ECO2_REPAIR_INPUTS),$$(ECO2_ORFS) $(1))
+	$$(call eco2_stage,$$(ECO2_WORK)/$(2).def $$(ECO2_WORK)/2_apply.nets $$(ECO2_WORK)/2_apply.hold $$(ECO2_FUNC_SDC) $$(ECO2_REPAIR_INPUTS),$$(ECO2_ORFS) $(1))
 
 $(CURDIR)/build/%_eco2/work/$(3).def: $(CURDIR)/build/%_eco2/stamps/repair$(1).sha
 	$$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_repair.tcl RUN_LOG_NAME_STEM=eco2_$(3) \
-	  MRE_ECO2_IN_DEF=$$(ECO2_WORK)/$(2).def MRE_ECO2_PATCH_NETS=$$(ECO2_WORK)/2_apply.nets \
+	  MRE_ECO2_IN_DEF=$$(ECO2_WORK)/$(2).def MRE_ECO2_PATCH_NETS=$$(ECO2_WORK)/2_apply.nets MRE_ECO2_HOLD=$$(ECO2_WORK)/2_apply.hold \
 	  MRE_ECO2_OUT=$$(ECO2_WORK) MRE_ECO2_STEM=$(3) MRE_ECO2_REPAIR_ROUND=$(1) > /dev/null 2>&1 \
 	  || { tail -30 $$(ECO2_LOGS)/eco2_$(3).log; exit 1; }
 	grep -h '^eco2_repair:' $$(ECO2_LOGS)/eco2_$(3).log
 
 $(CURDIR)/build/%_eco2/stamps/reroute$(1).sha: FORCE | $(CURDIR)/build/%_eco2/work/$(3).def
-	$$(call eco2_stage,$$(addprefix $$(ECO2_WORK)/$(3).,def nets clocks) $$(ECO2_ROUTE_INPUTS),$$(ECO2_ORFS))
+	$$(call eco2_stage,$$(addprefix $$(ECO2_WORK)/$(3).,def nets branches) $$(ECO2_ROUTE_INPUTS),$$(ECO2_ORFS))
 
 $(CURDIR)/build/%_eco2/work/$(4).def: $(CURDIR)/build/%_eco2/stamps/reroute$(1).sha
-	$$(if $$(shell cat $$(ECO2_WORK)/$(3).nets 2>/dev/null),$$(call eco2_route,$(3),$(4)),cp $$(ECO2_WORK)/$(3).def $$@)
+	$$(if $$(shell cat $$(ECO2_WORK)/$(3).nets 2>/dev/null),$$(call eco2_route,$(3),$(4)),cp $$(ECO2_WORK)/$(3).def $$@ && : > $$(ECO2_WORK)/$(4).nets)
 endef
 $(eval $(call eco2_repair_round,1,3_route,4_repair,5_route))
 $(eval $(call eco2_repair_round,2,5_route,6_repair,7_route))
