@@ -23,8 +23,8 @@ Make target        Script                         What it measures              
                                                   delay and skew of each clock, each root gate's        every clock-net pin within the clock
                                                   subtree, the port registers and the macros, and       transition limit; every section found; the
                                                   the slew on every clock-net pin                       rest is reported
-``macro-clock-     ``scripts/macro_clock_slack``  Arrival at each macro clock pin beside the worst      Every macro and clock pin found, with a setup
-slack``            ``.tcl``                       setup slack into and out of the macro, at SS          path on each side; the rest is reported
+``macro-clock-``   ``scripts/macro_clock_slack``  Arrival at each macro clock pin beside the worst      Every macro and clock pin found, with a setup
+``slack``          ``.tcl``                       setup slack into and out of the macro, at SS          path on each side; the rest is reported
 ``status-meet``    ``scripts/status_meet.py``     The status test with a monitor bound into the table   The bench passes, and a drop meets its
                                                   engine: the drop flags where a drop and the clearing  clearing write in every quadrant
                                                   write of its flag take effect in the same cycle
@@ -141,11 +141,11 @@ The ECO of release 1.1 is held to its bounds (Umangite-MRE specification, Releas
 Script                      What it measures                                                     Limit
 =========================== ==================================================================== ===============================================
 ``scripts/eco_changes.py``  Placed cells added, moved, resized and removed against the start DEF At most 0.5% changed, and only the cells that
-                            (``--patch``), fill, decap and taps left out                          the patch lists removed, every one of them
+                            (``--patch``), fill, decap and taps left out                         the patch lists removed, every one of them
 ``scripts/eco_clocks.py``   Clock cells and the arrival at every clock pin of the start, at SS   No clock cell changed, every existing pin
-                            and FF (``--new-sinks``, ``--leaf-of``, ``--tree``)                   within 1 ps, each new clock pin on a leaf below
+                            and FF (``--new-sinks``, ``--leaf-of``, ``--tree``)                  within 1 ps, each new clock pin on a leaf below
                                                                                                  the gate of the ``STATUS`` flops
-``scripts/eco_scan.py``     The ECO's chain description against the start's and the DEF         The new flops in one chain, every start flop
+``scripts/eco_scan.py``     The ECO's chain description against the start's and the DEF          The new flops in one chain, every start flop
                                                                                                  kept, eight chains
 ``scripts/scan_shift``      A pattern through every chain of the ECO netlist                     Every chain returns its pattern
 =========================== ==================================================================== ===============================================

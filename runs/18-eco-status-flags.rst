@@ -1,5 +1,5 @@
 Run 18: release 1.1 ECO, the STATUS drop flags on both 1.0 layouts
-=================================================================
+==================================================================
 
 Release 1.1 adds four sticky drop flags to ``STATUS`` bits 6:3. The RTL change is a register and a few terms in the table engine. Both signed-off 1.0 layouts were patched by scripted stages (``make eco2``), not laid out again. This record covers the development of the patch and of those stages on the working tree, at the layout of commit 4e6094a, and one whole sign-off of the base revision on an earlier iteration of it. The clean run of the release is Run 19.
 
@@ -26,14 +26,14 @@ Clock and scan
 
 Each new flop's clock joins a leaf of the tables' gated clock, the clock of the ``STATUS`` flops. Their own leaf has a BUFx4 driver, on which one more flop moved the other sinks by 1.5 ps in a trial, so the apply step takes only leaves whose estimated shift is under 0.8 ps. In an earlier iteration the extracted shift came out 14% over the estimate (1.003 ps on a leaf estimated at 0.878). Four BUFx6f leaves qualify, 15.8 to 89.3 um from the logic that the flops feed.
 
-=================== ======================= ==================== =====================
-Flop                Leaf net                Change at SS (ps)    Change at FF (ps)
-=================== ======================= ==================== =====================
-``eco2_dropped_0``  ``clknet_leaf_39__09595_`` 0.709              0.361
-``eco2_dropped_1``  ``clknet_leaf_31__09595_`` 0.805              0.441
-``eco2_dropped_2``  ``clknet_leaf_30__09595_`` 0.752              0.394
-``eco2_dropped_3``  ``clknet_leaf_34__09595_`` 0.714              0.383
-=================== ======================= ==================== =====================
+=================== =========================== ==================== =====================
+Flop                Leaf net                    Change at SS (ps)    Change at FF (ps)
+=================== =========================== ==================== =====================
+``eco2_dropped_0``  ``clknet_leaf_39__09595_``  0.709                0.361
+``eco2_dropped_1``  ``clknet_leaf_31__09595_``  0.805                0.441
+``eco2_dropped_2``  ``clknet_leaf_30__09595_``  0.752                0.394
+``eco2_dropped_3``  ``clknet_leaf_34__09595_``  0.714                0.383
+=================== =========================== ==================== =====================
 
 The change is the largest at any existing sink of that leaf. No clock cell was added, moved or resized. The flops are stitched into chain 1 between ``u_resolver.queue[321]`` and ``u_resolver.queue[316]``, which now holds 1,101 flops, and the scan shift passes on all eight chains of both ECO netlists.
 
@@ -53,7 +53,7 @@ The same, long tapped nets routed on every layer             setup -56.1 ps, clo
                                                              at sinks near the rerouted wires
 ============================================================ ===================================================
 
-The layout kept is the one that leaves those nets as the 1.0 layout has them, apart from the new branch: 25 pins over the limit at SS, setup and hold unchanged. They stand in ``signoff/pending``. The next step is to keep the tapped nets' 1.0 wiring and add only a short branch to a buffer beside the driver, as the stages already do for the clock leaves.
+The layout kept is the one that leaves those nets unbuffered: 25 pins over the limit at SS, setup and hold unchanged. (Correction, Run 20: in that layout the tapped nets were not left with their 1.0 wiring. The apply step took the wiring of every data net that gained a pin, and the route step laid them anew on M2 and M3, three times the usual spacing apart.) They stand in ``signoff/pending``. The next step is to keep the tapped nets' 1.0 wiring and add only a short branch to a buffer beside the driver, as the stages already do for the clock leaves.
 
 Figures per revision
 --------------------

@@ -58,22 +58,22 @@ The ECO lines are given once, and held for each revision. ``make eco2-equiv`` pr
 Comparison with release 1.0
 ---------------------------
 
-=================================== ================ ================
-Figure (sign-off, base revision)    Run 17 (1.0)     Run 19 (1.1)
-=================================== ================ ================
-Setup slack, SS                     +87.2 ps         +87.2 ps
-Hold slack, worst corner (FF)       +8.8 ps          +4.9 ps
-Placed cells                        46,329           46,356
-Cells added, moved, resized, removed n/a             27, 0, 0, 0
-Nets rerouted against 1.0           n/a              63
-Wire length                         378,424 um       380,560 um
-Power, workload full load           77.8 mW          77.8 mW
-Static IR drop, VDD                 2.53%            2.53%
-Clock skew (sign-off)               44.8 ps          44.7 ps
-Worst data transition, SS           139.1 ps         299.1 ps (open)
-Idle power against full load        9.12%            9.12%
-Chain 1 length                      1,097            1,101
-=================================== ================ ================
+===================================== ================ ================
+Figure (sign-off, base revision)      Run 17 (1.0)     Run 19 (1.1)
+===================================== ================ ================
+Setup slack, SS                       +87.2 ps         +87.2 ps
+Hold slack, worst corner (FF)         +8.8 ps          +4.9 ps
+Placed cells                          46,329           46,356
+Cells added, moved, resized, removed  n/a              27, 0, 0, 0
+Nets rerouted against 1.0             n/a              63
+Wire length                           378,424 um       380,560 um
+Power, workload full load             77.8 mW          77.8 mW
+Static IR drop, VDD                   2.53%            2.53%
+Clock skew (sign-off)                 44.8 ps          44.7 ps
+Worst data transition, SS             139.1 ps         299.1 ps (open)
+Idle power against full load          9.12%            9.12%
+Chain 1 length                        1,097            1,101
+===================================== ================ ================
 
 Revision B's figures equal the base's but for its own constraints. The hold slack fell to 4.9 ps at FF, still met. The worst hold path was not read in this run.
 

@@ -22,9 +22,10 @@ Run  Subject                        Stage reached     WNS            TNS        
 14   electrical limits, sign-off    final, sign-off   +79.8          0            +8.7 (FF)    0             0          16,770 um2, 56.4%
 15   macro clock repeaters          final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,720 um2, 56.2%
 16   make signoff, clean checkout   final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,720 um2, 56.2%
-17   release 1.0, release bars     final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,720 um2, 56.2%
-18   release 1.1 ECO               final, sign-off   +83.8 (flow)   0            +7.4 (flow)  0             0          not kept
-19   release 1.1, clean checkout   final, sign-off   +87.2          0            +4.9 (FF)    0             0          16,724 um2, 56.3%
+17   release 1.0, release bars      final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,720 um2, 56.2%
+18   release 1.1 ECO                final, sign-off   +83.8 (flow)   0            +7.4 (flow)  0             0          not kept
+19   release 1.1, clean checkout    final, sign-off   +87.2          0            +4.9 (FF)    0             0          16,724 um2, 56.3%
+20   release 1.1 ECO, isolation     final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,725 um2, 56.3%
 ==== ============================== ================= ============== ============ ============ ============= ========== ==================
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.

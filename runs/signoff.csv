@@ -10,20 +10,20 @@ mre,bench_node_rate,1
 mre,bench_node_rate_blocked,0.9804
 mre,bench_request_rate,1.0002
 mre,bench_request_rate_blocked,1.0002
-mre,cell_area_um2,7063.69
+mre,cell_area_um2,7064.61
 mre,core_area_um2,29989.5
 mre,die_area_um2,31525.6
-mre,eco2_changed_pct,0.0582788
+mre,eco2_changed_pct,0.0820221
 mre,excepted_endpoints,194
 mre,exceptions,8
-mre,hold_slack_ns,0.004818
+mre,hold_slack_ns,0.008762
 mre,max_delays_ns,1.111
 mre,period_ns,1.111
 mre,power_mw,77.7969
 mre,setup_slack_ns,0.087195
 mre,synth_cells,34309
 mre,timed_endpoints,48302
-mre,wire_length_um,380458
+mre,wire_length_um,380159
 mre-revb,bench_copy_rate,2.0001
 mre-revb,bench_copy_rate_random,1.9998
 mre-revb,bench_first_copy_latency,9
@@ -35,17 +35,17 @@ mre-revb,bench_node_rate,1
 mre-revb,bench_node_rate_blocked,0.9804
 mre-revb,bench_request_rate,1.0002
 mre-revb,bench_request_rate_blocked,1.0002
-mre-revb,cell_area_um2,7063.69
+mre-revb,cell_area_um2,7064.61
 mre-revb,core_area_um2,29989.5
 mre-revb,die_area_um2,31525.6
-mre-revb,eco2_changed_pct,0.0582788
+mre-revb,eco2_changed_pct,0.0820221
 mre-revb,excepted_endpoints,194
 mre-revb,exceptions,8
-mre-revb,hold_slack_ns,0.004918
+mre-revb,hold_slack_ns,0.008762
 mre-revb,max_delays_ns,1.111
 mre-revb,period_ns,1.111
-mre-revb,power_mw,77.7974
+mre-revb,power_mw,77.7975
 mre-revb,setup_slack_ns,0.087216
 mre-revb,synth_cells,34309
 mre-revb,timed_endpoints,48302
-mre-revb,wire_length_um,380766
+mre-revb,wire_length_um,380365
