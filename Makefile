@@ -251,7 +251,11 @@ unit-picture: $(FINAL)/mre.def scripts/unit_picture.py
 	cp $(MRE_BUILD)/readme/mre_units.png runs/mre_units.png
 
 # Pin positions of both revisions of release 1.1, generated into the
-# integration notes' pin page from the final DEFs
+# integration notes' pin page from the final DEFs, each compared with its
+# release 1.0 layout
 pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def scripts/pin_list.py
-	$(PYTHON) scripts/pin_list.py --revision "Base revision" build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v \
-	  --revision "Revision B" build/mre_revb_eco2/final/mre.def build/mre_revb_eco2/final/mre.v --out doc/pins.rst
+	$(PYTHON) scripts/pin_list.py --earlier "release 1.0" \
+	  --revision "Base revision" build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v \
+	    build/mre/final/mre.def build/mre/final/mre.v \
+	  --revision "Revision B" build/mre_revb_eco2/final/mre.def build/mre_revb_eco2/final/mre.v \
+	    build/mre_revb/final/mre.def build/mre_revb/final/mre.v --out doc/pins.rst

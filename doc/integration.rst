@@ -45,7 +45,7 @@ Revision B of the top-level floorplan raises the request input delay to 590 ps a
 Pin positions
 -------------
 
-The pin positions page (Umangite-MRE pin positions) lists every signal pin of both revisions with its layer, edge and centre. It is generated from the final DEFs, and is the one list of positions to plan the top against. Pins on the east and west edges are on M4 and those on the north and south edges on M5. Revision B moves the 57 pins of egress link 3 to the south edge and leaves every other pin where the base revision has it.
+The pin positions page (Umangite-MRE pin positions) lists every signal pin of both revisions with its layer, edge and centre. It is generated from release 1.1's final DEFs, and is the one list of positions to plan the top against. For each revision it compares every pin with that revision's release 1.0 DEF and says that none changed. Pins on the east and west edges are on M4 and those on the north and south edges on M5. Revision B moves the 57 pins of egress link 3 to the south edge and leaves every other pin where the base revision has it.
 
 Power
 -----

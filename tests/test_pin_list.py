@@ -59,3 +59,24 @@ def test_missing_def_fails(tmp_path):
     result = run(tmp_path / "missing.def", tmp_path / "pins.rst")
     assert result.returncode == 1
     assert "missing.def" in result.stderr
+
+
+def test_earlier_release_comparison(tmp_path):
+    with open(CUT) as source:
+        text = source.read()
+    whole = text.replace("PINS 4 ;", "PINS 5 ;").replace(
+        "    - req_data[1] + NET req_data[1] + DIRECTION INPUT + USE SIGNAL ;\n", PLACED)
+    now = tmp_path / "now.def"
+    now.write_text(whole)
+    same = tmp_path / "same.def"
+    same.write_text(whole)
+    moved = tmp_path / "moved.def"
+    moved.write_text(whole.replace("+ FIXED ( 150156 42 ) N ;", "+ FIXED ( 140156 42 ) N ;"))
+    for earlier, expected in ((same, "Every pin, its layer and its place, and the die, are as in release 1.0's final DEF."),
+                              (moved, "Against release 1.0's final DEF, 1 change: ``eg3_valid`` changed.")):
+        out = tmp_path / "pins.rst"
+        result = subprocess.run([sys.executable, SCRIPT, "--earlier", "release 1.0", "--revision", "Base revision",
+                                 str(now), NETLIST, str(earlier), NETLIST, "--out", str(out)],
+                                capture_output=True, text=True)
+        assert result.returncode == 0, result.stdout + result.stderr
+        assert expected in out.read_text().splitlines()
