@@ -26,8 +26,9 @@ Run  Subject                        Stage reached     WNS            TNS        
 18   release 1.1 ECO                final, sign-off   +83.8 (flow)   0            +7.4 (flow)  0             0          not kept
 19   release 1.1, clean checkout    final, sign-off   +87.2          0            +4.9 (FF)    0             0          16,724 um2, 56.3%
 20   release 1.1 ECO, isolation     final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,725 um2, 56.3%
+21   release 1.1, release bars      final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,725 um2, 56.3%
 ==== ============================== ================= ============== ============ ============ ============= ========== ==================
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.
 Rows 13 and later take sign-off's cell and macro area (no taps or fill) with its utilization; the earlier rows take the placer's figure.
-Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Run 17 is the same from the release 1.0 commit, 506a4c2, followed by the release bars of both revisions. Runs 14 and 15 were made from the working tree at commits 11a6f45 and a5e69b2, before their records were committed.
+Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Run 17 is the same from the release 1.0 commit, 506a4c2, followed by the release bars of both revisions. Run 21 is ``make signoff`` from a clean checkout of the release 1.1 commit, 914506e, followed by the release bars of both revisions; Run 20 was made on the working tree at commit a69cad1. Runs 14 and 15 were made from the working tree at commits 11a6f45 and a5e69b2, before their records were committed.
