@@ -72,3 +72,5 @@ Chain 1 length                        1,097            1,101
 The 38 cells are the patch's 4 flops and 17 gates, 12 isolation buffers and 5 repair buffers (Run 20). Against Run 19, the release run of the first form of the ECO, the transition misses are gone (22 pins up to 299.1 ps), the hold slack at FF is back from 4.9 to 8.8 ps, and the clock arrival change at SS grew from 0.805 to 0.905 ps.
 
 The commits after 914506e change only this record, the README, the runs table, the pin page and its generator, which now compares each revision's pins with its 1.0 layout, with that generator's test.
+
+CI (``bash .ci/run`` in a fresh clone with an empty HOME) passed in 9.7 minutes on commit b899193, the commit of this record.
