@@ -1,4 +1,4 @@
-# Synthesis of mre for ASAP7 at the slow corner
+# Synthesis of mre and its grades for ASAP7 at the slow corner
 
 lassign $argv design_json out_dir
 if { $design_json eq "" || $out_dir eq "" } {
@@ -19,6 +19,8 @@ set includes {}
 if { [regexp {"inc"\s*:\s*\[([^\]]*)\]} $text -> inc_list] } {
   set includes [regexp -all -inline {[^",\s]+} $inc_list]
 }
+# The clock and port constraints of the level, the flow's first SDC
+if { ![regexp {"sdc"\s*:\s*\[\s*"([^"]+)"} $text -> sdc] } { error "$design_json names no SDC" }
 
 # Libraries
 # RVT comes first: it sets the units and gives the flops and the clock gates.
@@ -66,7 +68,7 @@ foreach dir $includes { lappend read_args -include $dir }
 read_rtl {*}$read_args {*}$sources
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/mre_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Instantiated clock gates stay as written, also one whose enable turns out
 # constant.

@@ -12,8 +12,9 @@ SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(LAYOUT_THREADS) $(GATESYN) tool
 
 # Place and route: the ORFS flow with laypnr as its OpenROAD
 OPENROAD_EXE = /usr/local/bin/laypnr
+FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(MRE_BUILD)/orfs \
   MRE_BUILD=$(MRE_BUILD) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
