@@ -19,6 +19,7 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 POWER_CORNER ?= TT
 POWER_SPEF ?=
+POWER_SDC ?= constraints/mre_func.sdc
 CLOCK_DEF ?= $(CHECKS_BUILD)/def/4_cts.def
 CLOCK_SDC ?= constraints/mre_func.sdc
 CLOCK_CORNERS ?= SS FF
@@ -50,7 +51,7 @@ checks: $(FINAL_DIR)/mre.def
 	$(CHECKS_MAKE) clock-report CLOCK_DEF=$(FINAL_DIR)/mre.def CLOCK_SPEF_SS=$(FINAL_DIR)/mre_slow.spef \
 	  CLOCK_SPEF_FF=$(FINAL_DIR)/mre_fast.spef || status=1; \
 	$(CHECKS_MAKE) macro-clock-slack MACRO_SLACK_DEF=$(FINAL_DIR)/mre.def MACRO_SLACK_SPEF=$(FINAL_DIR)/mre_slow.spef \
-	  || status=1; \
+	  MACRO_SLACK_SPEF_FF=$(FINAL_DIR)/mre_fast.spef || status=1; \
 	$(CHECKS_MAKE) status-meet || status=1; \
 	exit $$status
 
@@ -88,7 +89,8 @@ scan-shift: $(SCAN_NETLIST)
 # Idle power against full load in the workload run (a few minutes)
 idle-power: $(POWER_NETLIST)
 	$(PYTHON) scripts/idle_power --netlist $(POWER_NETLIST) --cells $(CELL_MODELS) --platform $(PLATFORM_DIR) \
-	  --corner $(POWER_CORNER) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(CHECKS_BUILD)/power
+	  --design $(DESIGN_JSON) --sdc $(POWER_SDC) --corner $(POWER_CORNER) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --work $(CHECKS_BUILD)/power
 
 # Clock insertion delay, skew and root-gate enable slack at each corner, once
 # the tree exists. Every corner runs even when another fails.
@@ -107,21 +109,32 @@ clock-report: $(CLOCK_DEF)
 	@mkdir -p $(CHECKS_BUILD)/clock
 	@status=0; $(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner))) exit $$status
 
-# Clock arrival and setup slack at each macro clock pin, on the final layout at SS
+# Clock arrival, setup and hold slack at each macro clock pin, on the final
+# layout at SS, and hold again at FF when its parasitics are given (an empty
+# MACRO_SLACK_SPEF_FF leaves FF out). Each corner is a session of its own,
+# because a session with both corners' libraries mixes their views.
 MACRO_SLACK_DEF ?= $(FINAL_DIR)/mre.def
 MACRO_SLACK_SPEF ?= $(FINAL_DIR)/mre_slow.spef
+MACRO_SLACK_SPEF_FF ?= $(FINAL_DIR)/mre_fast.spef
+# Planned clock offsets of the macros at SS, as a TSV of instance, clock pin,
+# offset and tolerance in ps. FF is held to no plan.
+MACRO_SLACK_OFFSETS ?=
 
-macro-clock-slack: $(MACRO_SLACK_DEF) $(MACRO_SLACK_SPEF)
+define macro_slack_corner
+MRE_DEF=$(MACRO_SLACK_DEF) MRE_SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MRE_CORNER=$(1) \
+  $(if $(2),MRE_SPEF=$(2)) $(if $(3),MRE_MACRO_OFFSETS=$(3)) \
+  $(CHECK_OPENROAD) scripts/macro_clock_slack.tcl > $(CHECKS_BUILD)/clock/macro_slack_$(1).log 2>&1 || status=1; \
+if grep -q '^Macro clock pins at' $(CHECKS_BUILD)/clock/macro_slack_$(1).log; then \
+  sed -n '/^Macro clock pins at/,/^macro_clock_slack: [A-Z]* at corner/p' $(CHECKS_BUILD)/clock/macro_slack_$(1).log; \
+else \
+  tail -5 $(CHECKS_BUILD)/clock/macro_slack_$(1).log; \
+fi;
+endef
+
+macro-clock-slack: $(MACRO_SLACK_DEF) $(MACRO_SLACK_SPEF) $(MACRO_SLACK_SPEF_FF) $(MACRO_SLACK_OFFSETS)
 	@mkdir -p $(CHECKS_BUILD)/clock
-	@MRE_DEF=$(MACRO_SLACK_DEF) MRE_SDC=$(CLOCK_SDC) MRE_SPEF=$(MACRO_SLACK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  MRE_CORNER=SS $(CHECK_OPENROAD) scripts/macro_clock_slack.tcl > $(CHECKS_BUILD)/clock/macro_slack.log 2>&1; \
-	status=$$?; \
-	if grep -q '^Macro clock pins at' $(CHECKS_BUILD)/clock/macro_slack.log; then \
-	  sed -n '/^Macro clock pins at/,/^macro_clock_slack: [A-Z]* at corner/p' $(CHECKS_BUILD)/clock/macro_slack.log; \
-	else \
-	  tail -5 $(CHECKS_BUILD)/clock/macro_slack.log; \
-	fi; \
-	exit $$status
+	@status=0; $(call macro_slack_corner,SS,$(MACRO_SLACK_SPEF),$(MACRO_SLACK_OFFSETS)) \
+	$(if $(MACRO_SLACK_SPEF_FF),$(call macro_slack_corner,FF,$(MACRO_SLACK_SPEF_FF))) exit $$status
 
 # The STATUS drop flags where a drop meets the clearing write in one cycle,
 # which the ports can't show: the status test with its monitor, on the RTL

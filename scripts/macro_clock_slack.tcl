@@ -1,4 +1,4 @@
-# Clock arrival and setup slack at every macro clock pin, at one corner (OpenROAD)
+# Clock arrival, setup and hold slack at every macro clock pin, at one corner (OpenROAD)
 set failures {}
 
 proc fail { message } {
@@ -11,12 +11,12 @@ proc finding { message } {
 }
 
 # Inputs: MRE_DEF MRE_SDC PLATFORM_DIR MRE_CORNER, and when given MRE_SPEF,
-# MRE_MACRO_COUNT (macros expected, 14) and MRE_ROOT_GATES (pattern of the
-# root gates' instances)
+# MRE_MACRO_COUNT (macros expected, 14), MRE_ROOT_GATES (pattern of the
+# root gates' instances) and MRE_MACRO_OFFSETS (planned offsets)
 foreach name { MRE_DEF MRE_SDC PLATFORM_DIR MRE_CORNER } {
   if { ![info exists ::env($name)] } { fail "$name is not set" }
 }
-foreach name { MRE_DEF MRE_SDC MRE_SPEF } {
+foreach name { MRE_DEF MRE_SDC MRE_SPEF MRE_MACRO_OFFSETS } {
   if { [info exists ::env($name)] && ![file readable $::env($name)] } { fail "cannot read $::env($name)" }
 }
 set corner $::env(MRE_CORNER)
@@ -24,6 +24,30 @@ set expected 14
 if { [info exists ::env(MRE_MACRO_COUNT)] } { set expected $::env(MRE_MACRO_COUNT) }
 set root_pattern *.u_icg
 if { [info exists ::env(MRE_ROOT_GATES)] } { set root_pattern $::env(MRE_ROOT_GATES) }
+
+# Planned offsets, one row a tab-separated instance, clock pin, offset and
+# tolerance in ps. Either name can be a glob, and a pin takes the first row
+# that matches it.
+set plan {}
+if { [info exists ::env(MRE_MACRO_OFFSETS)] } {
+  set plan_name [file tail $::env(MRE_MACRO_OFFSETS)]
+  set stream [open $::env(MRE_MACRO_OFFSETS)]
+  set number 0
+  while { [gets $stream text] >= 0 } {
+    incr number
+    if { [string trim $text] eq "" || [string index [string trim $text] 0] eq "#" } { continue }
+    set fields [lmap field [split $text \t] { string trim $field }]
+    lassign $fields instance clock_pin offset tolerance
+    if { [llength $fields] != 4 || $instance eq "" || $clock_pin eq "" || ![string is double -strict $offset]
+         || ![string is double -strict $tolerance] || $tolerance < 0 } {
+      close $stream
+      fail "line $number of $plan_name not read: $text"
+    }
+    lappend plan [list $number $instance $clock_pin $offset $tolerance]
+  }
+  close $stream
+  if { [llength $plan] == 0 } { fail "$plan_name plans no offset" }
+}
 
 # Design
 source [file join [file dirname [info script]] kit_views.tcl]
@@ -88,16 +112,41 @@ foreach cell $macros {
   }
 }
 
-# Worst setup slack on each side, with the constraints' derates
+# Worst setup and hold slack on each side, with the constraints' derates
 # Output paths are counted up to register data pins only.
-proc worst { args } {
-  set paths [find_timing_paths -path_delay max {*}$args]
+proc worst { delay args } {
+  set paths [find_timing_paths -path_delay $delay {*}$args]
   if { [llength $paths] == 0 } { return {} }
   set path [lindex $paths 0]
   foreach other $paths {
     if { [get_property $other slack] < [get_property $path slack] } { set path $other }
   }
   return $path
+}
+
+# The worst setup and hold paths through one side of a clock pin, or none
+# after a finding. A search frees the paths of the one before, so the setup
+# path is read before the hold search.
+proc side_slack { words far args } {
+  set setup [worst max {*}$args]
+  if { $setup eq "" } {
+    finding "no setup path $words"
+    return {}
+  }
+  set setup_slack [get_property $setup slack]
+  set setup_name [get_full_name [get_property $setup $far]]
+  set hold [worst min {*}$args]
+  if { $hold eq "" } {
+    finding "no hold path $words"
+    return {}
+  }
+  set hold_slack [get_property $hold slack]
+  set hold_name [get_full_name [get_property $hold $far]]
+  if { $hold_slack < 0 } {
+    set toward [expr { $far eq "startpoint" ? "from" : "to" }]
+    finding "hold slack [format %.1f $hold_slack] $words, $toward $hold_name"
+  }
+  return [list $setup_slack $setup_name $hold_slack $hold_name]
 }
 
 set register_data [all_registers -data_pins]
@@ -110,22 +159,14 @@ foreach row $rows {
   if { [llength $inputs] == 0 } {
     dict set slack $pin_name input {}
   } else {
-    set path [worst -to $inputs]
-    if { $path eq "" } {
-      finding "no setup path into the inputs of $pin_name"
-    } else {
-      dict set slack $pin_name input [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
-    }
+    set result [side_slack "into the inputs of $pin_name" startpoint -to $inputs]
+    if { $result ne "" } { dict set slack $pin_name input $result }
   }
   if { [llength $outputs] == 0 } {
     dict set slack $pin_name output {}
   } else {
-    set path [worst -through $outputs -to $register_data]
-    if { $path eq "" } {
-      finding "no setup path from the outputs of $pin_name into a register"
-    } else {
-      dict set slack $pin_name output [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-    }
+    set result [side_slack "from the outputs of $pin_name into a register" endpoint -through $outputs -to $register_data]
+    if { $result ne "" } { dict set slack $pin_name output $result }
   }
 }
 
@@ -209,15 +250,18 @@ foreach row $rows {
     continue
   }
 
-  # The macro buffer, and the tree buffer whose net it hangs on. A buffer
-  # that drives the macro buffer alone is a repeater and is passed over.
+  # The macro buffer, and the tree buffer whose net it hangs on. Buffers
+  # that drive the next one alone are repeaters or delay buffers and are
+  # passed over.
   set buffer [driver $pin]
   set feed [expr { $buffer eq "" ? "" : [driver [clock_input $buffer]] }]
-  set repeater ""
-  if { $feed ne "" && [get_property [get_lib_cells -of_objects $feed] is_buffer] && [loads $feed] == 1 } {
-    set repeater $feed
+  set passed {}
+  while { $feed ne "" && [get_property [get_lib_cells -of_objects $feed] is_buffer] && [loads $feed] == 1
+          && [llength $passed] < 20 } {
+    lappend passed [get_full_name $feed]
     set feed [driver [clock_input $feed]]
   }
+  set repeater [join $passed ", "]
   if { $feed eq "" } {
     finding "$pin_name has no clock buffer on a tree net"
     continue
@@ -228,10 +272,57 @@ foreach row $rows {
     continue
   }
   if { ![dict exists $slack $pin_name input] || ![dict exists $slack $pin_name output] } { continue }
-  lassign [dict get $slack $pin_name input] input_slack input_from
-  lassign [dict get $slack $pin_name output] output_slack output_to
-  lappend lines [list $pin_name $arrival [lindex $subtree 0] [lindex $beside 0] [lindex $beside 1] $input_slack $output_slack \
-    $gate_name [get_full_name $feed] [expr { $repeater eq "" ? "" : [get_full_name $repeater] }] $input_from $output_to]
+  lassign [dict get $slack $pin_name input] input_setup input_setup_from input_hold input_hold_from
+  lassign [dict get $slack $pin_name output] output_setup output_setup_to output_hold output_hold_to
+  lappend lines [list $pin_name $arrival [lindex $subtree 0] [lindex $beside 0] [lindex $beside 1] \
+    $input_setup $output_setup $input_hold $output_hold \
+    $gate_name [get_full_name $feed] $repeater \
+    $input_setup_from $output_setup_to $input_hold_from $output_hold_to]
+}
+
+# Offsets against the plan
+# An instance name is tried as itself before as a glob, because its brackets
+# would read as a glob's character class.
+proc matches { pattern name } {
+  return [expr { $pattern eq $name || [string match $pattern $name] }]
+}
+
+set time_unit [sta::unit_scale_suffix time]
+set planned {}
+if { [llength $plan] } {
+  if { $time_unit ne "1ps" } { fail "the plan is in ps, but the time unit is $time_unit" }
+  set used {}
+  foreach row $rows {
+    lassign $row cell name
+    set cell_name [get_full_name $cell]
+    set found ""
+    foreach entry $plan {
+      if { [matches [lindex $entry 1] $cell_name] && [matches [lindex $entry 2] $name] } {
+        set found $entry
+        break
+      }
+    }
+    if { $found eq "" } {
+      finding "$plan_name plans no offset for $cell_name/$name"
+      continue
+    }
+    dict set used [lindex $found 0] 1
+    dict set planned $cell_name/$name [lrange $found 3 4]
+  }
+  foreach entry $plan {
+    if { ![dict exists $used [lindex $entry 0]] } {
+      finding "line [lindex $entry 0] of $plan_name matches no macro clock pin"
+    }
+  }
+  foreach line $lines {
+    lassign $line pin_name arrival subtree
+    if { ![dict exists $planned $pin_name] } { continue }
+    lassign [dict get $planned $pin_name] offset tolerance
+    set actual [expr { $arrival - $subtree }]
+    if { abs($actual - $offset) > $tolerance } {
+      finding [format "%s has offset %+.1f, planned %+.1f within %.1f" $pin_name $actual $offset $tolerance]
+    }
+  }
 }
 
 # Report
@@ -239,27 +330,40 @@ proc number { value } {
   return [expr { $value eq "" ? "-" : [format %.1f $value] }]
 }
 
-set time_unit [sta::unit_scale_suffix time]
 set parasitics [expr { [info exists ::env(MRE_SPEF)] ? "parasitics [file tail $::env(MRE_SPEF)]" : "parasitics estimated from the placement" }]
 puts "Macro clock pins at corner $corner, $parasitics (time unit $time_unit)"
-puts "Arrivals are nominal late rising arrivals, slacks are setup slacks with the constraints' derates."
+puts "Arrivals are nominal late rising arrivals, slacks are setup and hold slacks with the constraints' derates."
 puts "Subtree is the mean over the root gate's registers, net the mean over the registers below the tree buffer"
 puts "that the macro buffer hangs on."
+if { [llength $plan] } { puts "Offsets are held to the planned offsets and tolerances of $plan_name." }
 puts ""
-puts [format "%-44s %8s %8s %8s %8s %8s %8s %8s" pin arrival subtree offset net registers input output]
+set heading [format "%-44s %44s %17s %17s" "" "" "setup slack" "hold slack"]
+set columns [format "%-44s %8s %8s %8s %8s %8s %8s %8s %8s %8s" pin arrival subtree offset net registers \
+  input output input output]
+if { [llength $plan] } { append columns [format " %8s %9s" planned tolerance] }
+puts $heading
+puts $columns
 foreach line [lsort -index 0 $lines] {
-  lassign $line pin_name arrival subtree beside count input_slack output_slack
-  puts [format "%-44s %8.1f %8.1f %+8.1f %8.1f %8d %8s %8s" $pin_name $arrival $subtree [expr { $arrival - $subtree }] \
-    $beside $count [number $input_slack] [number $output_slack]]
+  lassign $line pin_name arrival subtree beside count input_setup output_setup input_hold output_hold
+  set text [format "%-44s %8.1f %8.1f %+8.1f %8.1f %8d %8s %8s %8s %8s" $pin_name $arrival $subtree \
+    [expr { $arrival - $subtree }] $beside $count [number $input_setup] [number $output_setup] \
+    [number $input_hold] [number $output_hold]]
+  if { [dict exists $planned $pin_name] } {
+    append text [format " %+8.1f %9.1f" {*}[dict get $planned $pin_name]]
+  } elseif { [llength $plan] } {
+    append text [format " %8s %9s" - -]
+  }
+  puts $text
 }
 puts ""
 puts "Tree and worst paths"
 foreach line [lsort -index 0 $lines] {
-  lassign $line pin_name - - - - - - gate_name feed repeater input_from output_to
+  set pin_name [lindex $line 0]
+  lassign [lrange $line 9 end] gate_name feed repeater input_setup_from output_setup_to input_hold_from output_hold_to
   set through [expr { $repeater eq "" ? "" : " through $repeater" }]
   puts "  $pin_name: below $gate_name, on the net of $feed$through"
-  if { $input_from ne "" } { puts "    worst input path from $input_from" }
-  if { $output_to ne "" } { puts "    worst output path to $output_to" }
+  if { $input_setup_from ne "" } { puts "    worst input setup path from $input_setup_from, hold path from $input_hold_from" }
+  if { $output_setup_to ne "" } { puts "    worst output setup path to $output_setup_to, hold path to $output_hold_to" }
 }
 if { [llength $lines] == 0 } { finding "no macro clock pin reported" }
 

@@ -176,30 +176,41 @@ def page(revisions):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", nargs="+", action="append", required=True,
-                        metavar="LABEL DEF NETLIST [EARLIER_DEF EARLIER_NETLIST]",
+                        metavar="LABEL DEF NETLIST [EARLIER_DEF EARLIER_NETLIST [EARLIER_NAME]]",
                         help="section heading, final DEF and final netlist of one revision, and optionally those "
-                             "of its earlier release, against which the page states what changed")
+                             "of its earlier release, against which the page states what changed, and that "
+                             "release's name where it is not --earlier")
     parser.add_argument("--earlier", default="the earlier release",
                         help="name of the earlier release, for the page (such as 'release 1.0')")
+    parser.add_argument("--unchanged", action="append", default=[], metavar="LABEL",
+                        help="a revision whose pins and die must be those of its earlier release: any change fails")
     parser.add_argument("--out", required=True, help="page to write")
     args = parser.parse_args()
 
     revisions, faults = [], []
     try:
         for entry in args.revision:
-            if len(entry) not in (3, 5):
-                sys.exit(f"pin_list: --revision takes 3 or 5 values, not {len(entry)}: {' '.join(entry)}")
+            if len(entry) not in (3, 5, 6):
+                sys.exit(f"pin_list: --revision takes 3, 5 or 6 values, not {len(entry)}: {' '.join(entry)}")
             label, def_path, netlist_path = entry[:3]
             rows, die, found = revision_rows(def_path, netlist_path)
             faults += found
             earlier = None
-            if len(entry) == 5:
+            if len(entry) >= 5:
                 earlier_rows, earlier_die, found = revision_rows(entry[3], entry[4])
                 faults += found
-                earlier = (args.earlier, compare(rows, die, earlier_rows, earlier_die))
+                name = entry[5] if len(entry) == 6 else args.earlier
+                earlier = (name, compare(rows, die, earlier_rows, earlier_die))
+            if label in args.unchanged:
+                if earlier is None:
+                    faults.append(f"{label} must be unchanged but names no earlier release")
+                elif earlier[1]:
+                    faults.append(f"{label}: {len(earlier[1])} changes against {earlier[0]}: {'; '.join(earlier[1])}")
             revisions.append((label, rows, die, earlier))
     except InputError as error:
         sys.exit(f"pin_list: {error}")
+    unknown = set(args.unchanged) - {entry[0] for entry in args.revision}
+    faults += [f"--unchanged names no revision: {label}" for label in sorted(unknown)]
     if faults:
         for fault in faults:
             print(f"pin_list: {fault}", file=sys.stderr)

@@ -248,11 +248,13 @@ def macro_clock_slack(definition, **env):
                                              "PLATFORM_DIR": PLATFORM, "MRE_CORNER": "SS", "MRE_MACRO_COUNT": "1", **env})
 
 
-def test_macro_clock_slack_reports():
-    result = macro_clock_slack(case("macro_slack.def"))
+@pytest.mark.parametrize("corner", ["SS", "FF"])
+def test_macro_clock_slack_reports(corner):
+    result = macro_clock_slack(case("macro_slack.def"), MRE_CORNER=corner)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert re.search(r"^u_memory/clk +[0-9.]+ +[0-9.]+ +[-+][0-9.]+ +[0-9.]+ +2 +[0-9.]+ +[0-9.]+$", result.stdout, re.M)
-    assert "macro_clock_slack: PASS at corner SS, 1 macro clock pins of 1 macros" in result.stdout
+    slacks = r" +[0-9.]+" * 4
+    assert re.search(rf"^u_memory/clk +[0-9.]+ +[0-9.]+ +[-+][0-9.]+ +[0-9.]+ +2{slacks}$", result.stdout, re.M)
+    assert f"macro_clock_slack: PASS at corner {corner}, 1 macro clock pins of 1 macros" in result.stdout
 
 
 def test_macro_output_without_path_fails():
@@ -265,6 +267,62 @@ def test_missing_macro_fails():
     result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_COUNT="2")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "macro_clock_slack: FAIL, 1 macros found, 2 expected" in result.stdout
+
+
+def test_short_hold_into_macro_fails():
+    result = macro_clock_slack(case("macro_slack.def"), MRE_SDC=case("macro_slack_hold_short.sdc"), MRE_CORNER="FF")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert re.search(r"^macro_clock_slack: FAIL, hold slack -[0-9.]+ into the inputs of u_memory/clk, from in_q/QN$",
+                     result.stdout, re.M)
+    assert "macro_clock_slack: FAIL at corner FF, 1 findings" in result.stdout
+
+
+def test_macro_output_without_hold_path_fails(tmp_path):
+    constraints = tmp_path / "no_hold.sdc"
+    with open(case("clock_gated.sdc")) as source:
+        constraints.write_text(source.read() + "set_false_path -hold -through [get_pins {u_memory/rd_out[0]}]\n")
+    result = macro_clock_slack(case("macro_slack.def"), MRE_SDC=str(constraints))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "macro_clock_slack: FAIL, no hold path from the outputs of u_memory/clk into a register" in result.stdout
+
+
+def test_missing_fast_parasitics_fail_the_target(tmp_path):
+    result = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(ROOT, "mk", "checks.mk"), "macro-clock-slack",
+                             f"MACRO_SLACK_DEF={case('macro_slack.def')}", "MACRO_SLACK_SPEF=",
+                             f"MACRO_SLACK_SPEF_FF={tmp_path / 'missing.spef'}", f"CHECKS_BUILD={tmp_path}"],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "missing.spef" in result.stderr
+    assert "Macro clock pins at" not in result.stdout
+
+
+def test_macro_offset_within_plan_passes(tmp_path):
+    plan = tmp_path / "offsets.tsv"
+    plan.write_text("# instance\tpin\toffset\ttolerance\nu_*\t*\t5\t10\n")
+    result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_OFFSETS=str(plan))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"^u_memory/clk .* +\+5\.0 +10\.0$", result.stdout, re.M)
+    assert "macro_clock_slack: PASS at corner SS" in result.stdout
+
+
+def test_macro_offset_outside_plan_fails():
+    result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_OFFSETS=case("macro_slack_offsets_far.tsv"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert re.search(r"^macro_clock_slack: FAIL, u_memory/clk has offset [-+][0-9.]+, planned \+50\.0 within 10\.0$",
+                     result.stdout, re.M)
+    assert "macro_clock_slack: FAIL at corner SS, 1 findings" in result.stdout
+
+
+def test_unused_or_unread_plan_line_fails(tmp_path):
+    plan = tmp_path / "offsets.tsv"
+    plan.write_text("u_memory\tclk\t0\t10\nu_other\tclk\t0\t10\n")
+    result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_OFFSETS=str(plan))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "macro_clock_slack: FAIL, line 2 of offsets.tsv matches no macro clock pin" in result.stdout
+    plan.write_text("u_memory clk 0 10\n")
+    result = macro_clock_slack(case("macro_slack.def"), MRE_MACRO_OFFSETS=str(plan))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "macro_clock_slack: FAIL, line 1 of offsets.tsv not read" in result.stdout
 
 
 # Drop flags where a drop meets the clearing write
@@ -288,3 +346,24 @@ def test_status_meet_fails_when_the_clear_wins(tmp_path):
 def test_status_meet_fails_on_a_missing_file(tmp_path):
     result = run("status_meet.py", "--work", str(tmp_path), "--replace", "rtl/mre_tables.sv", str(tmp_path / "none.sv"))
     assert result.returncode == 2
+
+
+def test_macro_buffer_behind_a_chain_of_buffers(tmp_path):
+    # A delay buffer and a repeater, each driving the next alone, stand between
+    # the tree net and the macro buffer. Both must be passed over.
+    with open(case("macro_slack.def")) as source:
+        text = source.read()
+    chain = ("    - delay_buffer BUFx2_ASAP7_75t_R + PLACED ( 21600 29970 ) N ;\n"
+             "    - repeat_buffer BUFx4_ASAP7_75t_R + PLACED ( 24840 29970 ) N ;\n"
+             "    - macro_buffer BUFx8_ASAP7_75t_R + PLACED ( 28080 29970 ) N ;\n")
+    nets = ("    - clk_delay ( delay_buffer Y ) ( repeat_buffer A ) + USE CLOCK ;\n"
+            "    - clk_repeat ( repeat_buffer Y ) ( macro_buffer A ) + USE CLOCK ;\n"
+            "    - clk_macro ( macro_buffer Y ) ( u_memory clk ) + USE CLOCK ;\n")
+    text = text.replace("COMPONENTS 10 ;\n", "COMPONENTS 13 ;\n" + chain).replace("NETS 13 ;\n", "NETS 16 ;\n" + nets)
+    text = text.replace("( out_q CLK ) ( u_memory clk )", "( out_q CLK ) ( delay_buffer A )")
+    chained = tmp_path / "macro_slack_chain.def"
+    chained.write_text(text)
+    result = macro_clock_slack(str(chained))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "u_memory/clk: below u_core_gate.u_icg, on the net of gated_buffer through repeat_buffer, delay_buffer" \
+        in result.stdout

@@ -80,3 +80,29 @@ def test_earlier_release_comparison(tmp_path):
                                 capture_output=True, text=True)
         assert result.returncode == 0, result.stdout + result.stderr
         assert expected in out.read_text().splitlines()
+
+
+def test_unchanged_revision_fails_on_a_moved_pin(tmp_path):
+    with open(CUT) as source:
+        text = source.read()
+    whole = text.replace("PINS 4 ;", "PINS 5 ;").replace(
+        "    - req_data[1] + NET req_data[1] + DIRECTION INPUT + USE SIGNAL ;\n", PLACED)
+    now = tmp_path / "now.def"
+    now.write_text(whole)
+    moved = tmp_path / "moved.def"
+    moved.write_text(whole.replace("+ FIXED ( 150156 42 ) N ;", "+ FIXED ( 140156 42 ) N ;"))
+    out = tmp_path / "pins.rst"
+
+    def grade(earlier):
+        return subprocess.run([sys.executable, SCRIPT, "--revision", "Grade", str(now), NETLIST, str(earlier), NETLIST,
+                               "release 1.1 of mre", "--unchanged", "Grade", "--out", str(out)],
+                              capture_output=True, text=True)
+
+    result = grade(moved)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "Grade: 1 changes against release 1.1 of mre: ``eg3_valid`` changed" in result.stderr
+    assert not out.exists()
+    result = grade(now)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Every pin, its layer and its place, and the die, are as in release 1.1 of mre's final DEF." in \
+        out.read_text().splitlines()
