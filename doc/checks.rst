@@ -150,4 +150,4 @@ Script                      What it measures                                    
 ``scripts/scan_shift``      A pattern through every chain of the ECO netlist                     Every chain returns its pattern
 =========================== ==================================================================== ===============================================
 
-``make eco-checks`` compares revision B's 1.1 layout with the base's, for revision B's own bounds, and ``make eco2-equiv`` proves each ECO netlist equal to the RTL, with the new flops given their synthesized names (``scripts/eco_names.py``). The ECO's finish step also checks the arrivals itself (``eco/eco2_clocks.py``), and the stage fails when a clock pin moves by more than 1 ps. The tests in ``tests/test_eco_checks.py`` give each script bad inputs: a removal the patch does not list and a listed one not made, a new clock pin on a leaf of another gate or above the leaves, the new flops split over two chains, a start flop lost from its chain, a new flop without scan, and a register missing from the netlist that ``eco_names.py`` renames.
+``make eco-checks`` compares revision B's 1.1 layout with the base's, for revision B's own bounds, and ``make eco2-equiv`` proves each ECO netlist equal to the RTL, with the new flops given their synthesized names (``scripts/eco_names.py``). The ECO's finish step runs the same clock script on its own layout, with the leaves that the apply step loaded (``--leaf-nets``), and the stage fails when a clock pin moves by more than 1 ps or a new clock pin is not on a leaf of the start. Until release 1.1 the stage had a copy of its own (``eco/eco2_clocks.py``), which judged the same things and was removed. The tests in ``tests/test_eco_checks.py`` give each script bad inputs: a removal the patch does not list and a listed one not made, a new clock pin on a leaf of another gate or above the leaves, the new flops split over two chains, a start flop lost from its chain, a new flop without scan, and a register missing from the netlist that ``eco_names.py`` renames.

@@ -175,11 +175,12 @@ $(eval $(call eco2_repair_round,2,5_route,6_repair,7_route))
 
 # Finish: route check, fill, supply connections, final database, netlist,
 # DEF and GDS, SPEF for each corner, timing in each mode and corner, and the
-# checks of the ECO against its start: changed cells, and clock arrivals at
-# the existing clock pins at SS and FF
-ECO2_FINAL_INPUTS = eco/eco2_finish.tcl eco/eco2_procs.tcl scripts/eco_changes.py eco/eco2_clocks.py \
-  scripts/clock_arrivals.tcl scripts/kit_views.tcl $(ECO2_SHIFT_SDC) flow/flow.sdc flow/pdn.tcl flow/spef.tcl \
-  flow/timing.tcl flow/config.mk flow/picture.tcl flow/picture_views.tcl
+# checks of the ECO against its start: changed cells, clock arrivals at the
+# existing clock pins at SS and FF, and the new registers' clock pins on
+# leaf nets of the start
+ECO2_FINAL_INPUTS = eco/eco2_finish.tcl eco/eco2_procs.tcl scripts/eco_changes.py scripts/eco_clocks.py \
+  scripts/checks_common.py scripts/clock_arrivals.tcl scripts/kit_views.tcl $(ECO2_SHIFT_SDC) flow/flow.sdc \
+  flow/pdn.tcl flow/spef.tcl flow/timing.tcl flow/config.mk flow/picture.tcl flow/picture_views.tcl
 $(CURDIR)/build/%_eco2/stamps/final.sha: FORCE | $(CURDIR)/build/%_eco2/work/7_route.def
 	$(call eco2_stage,$(ECO2_WORK)/7_route.def $(ECO2_WORK)/1_patch.json $(ECO2_WORK)/2_apply.clocks $(ECO2_FUNC_SDC) $(ECO2_FINAL_INPUTS) \
 	  $(ECO2_START)/mre.def $(foreach corner,$(ECO2_CORNERS),$(ECO2_START)/mre_$(corner).spef),$(ECO2_ORFS))
@@ -213,10 +214,13 @@ $(CURDIR)/build/%_eco2/final/mre.def: $(CURDIR)/build/%_eco2/stamps/final.sha
 	grep -h '^worst clock pin slew' $(ECO2_LOGS)/timing_func_typ.log
 	$(PYTHON) scripts/eco_changes.py $(ECO2_START)/mre.def $(ECO2_RESULTS)/6_final.def --patch $(ECO2_WORK)/1_patch.json \
 	  --limit-pct $(ECO2_CHANGE_PCT) > $(ECO2_FINAL)/changes.txt 2>&1; status=$$?; cat $(ECO2_FINAL)/changes.txt; exit $$status
-	$(PYTHON) eco/eco2_clocks.py --work $(ECO2_BUILD)/clocks --platform $(PLATFORM_DIR) --sdc $(ECO2_FUNC_SDC) \
-	  --base-def $(ECO2_START)/mre.def --base-spef $(foreach corner,$(ECO2_CORNERS),$(ECO2_START)/mre_$(corner).spef) \
-	  --eco-def $(ECO2_RESULTS)/6_final.def --eco-spef $(foreach corner,$(ECO2_CORNERS),$(ECO2_FINAL)/mre_$(corner).spef) \
-	  --leaf-nets $(ECO2_WORK)/2_apply.clocks > $(ECO2_FINAL)/clocks.txt 2>&1; status=$$?; cat $(ECO2_FINAL)/clocks.txt; exit $$status
+	$(PYTHON) scripts/eco_clocks.py --work $(ECO2_BUILD)/clocks --platform $(PLATFORM_DIR) \
+	  --base-def $(ECO2_START)/mre.def --base-sdc $(ECO2_FUNC_SDC) \
+	  --base-spef $(foreach corner,$(ECO2_CORNERS),$(ECO2_START)/mre_$(corner).spef) \
+	  --eco-def $(ECO2_RESULTS)/6_final.def --eco-sdc $(ECO2_FUNC_SDC) \
+	  --eco-spef $(foreach corner,$(ECO2_CORNERS),$(ECO2_FINAL)/mre_$(corner).spef) \
+	  --new-sinks 'eco2_*' --leaf-nets $(ECO2_WORK)/2_apply.clocks > $(ECO2_FINAL)/clocks.txt 2>&1; \
+	  status=$$?; cat $(ECO2_FINAL)/clocks.txt; exit $$status
 	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(ECO2_RESULTS)/6_final.def MRE_PICTURE_STEM=$(ECO2_FINAL)/mre MRE_PICTURE_ROUTED=1 \
 	  $(ECO2_PICTURE) flow/picture.tcl > $(ECO2_FINAL)/picture.log 2>&1 || { tail -20 $(ECO2_FINAL)/picture.log; exit 1; }
 	cp $(ECO2_RESULTS)/6_final.def $@

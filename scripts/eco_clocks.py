@@ -42,7 +42,7 @@ def read_arrivals(path):
     return pins, cells
 
 
-def compare(label, base_path, eco_path, tolerance, new_sinks=(), leaf=None):
+def compare(label, base_path, eco_path, tolerance, new_sinks=(), leaf=None, leaves=None):
     base_pins, base_cells = read_arrivals(base_path)
     eco_pins, eco_cells = read_arrivals(eco_path)
     faults = []
@@ -71,15 +71,18 @@ def compare(label, base_path, eco_path, tolerance, new_sinks=(), leaf=None):
         faults.append(f"clock pin {name} {'lost' if name in base_pins else 'added'}")
 
     worst, worst_pin, worst_kind, over = 0.0, "", "", 0
+    moved = {}
     for name in sorted(set(base_pins) & set(eco_pins)):
-        changes = [abs(eco - base) for base, eco in zip(base_pins[name], eco_pins[name])]
-        largest = max(changes)
+        changes = [eco - base for base, eco in zip(base_pins[name], eco_pins[name])]
+        signed = max(changes, key=abs)
+        largest, kind = abs(signed), ARRIVALS[changes.index(signed)]
+        moved[name] = (signed, kind)
         if largest > worst:
-            worst, worst_pin, worst_kind = largest, name, ARRIVALS[changes.index(largest)]
+            worst, worst_pin, worst_kind = largest, name, kind
         if largest > tolerance:
             over += 1
             if over <= 10:
-                faults.append(f"clock pin {name}: {ARRIVALS[changes.index(largest)]} arrival moved by {largest:.3f} ps")
+                faults.append(f"clock pin {name}: {kind} arrival moved by {largest:.3f} ps")
     if over > 10:
         faults.append(f"{over - 10} more clock pins moved by over {tolerance} ps")
 
@@ -87,6 +90,13 @@ def compare(label, base_path, eco_path, tolerance, new_sinks=(), leaf=None):
           f"{worst:.3f} ps" + (f" ({worst_kind} at {worst_pin})" if worst_pin else ""))
     if allowed:
         print(f"eco_clocks {label}: {len(allowed)} new clock pins allowed: {', '.join(allowed)}")
+    for net, pins in (leaves or {}).items():
+        own = [moved[pin] for pin in pins if pin in moved]
+        new = [pin for pin in pins if pin in added]
+        if own:
+            signed, kind = max(own, key=lambda item: abs(item[0]))
+            print(f"eco_clocks {label}: leaf {net}: {len(own)} pins of the base, largest change {signed:+.3f} ps "
+                  f"({kind}); new {', '.join(new) or 'none'}")
     for fault in faults:
         print(f"eco_clocks {label}: {fault}")
     print(f"eco_clocks {label}: {'PASS' if not faults else 'FAIL'}, {over} pins over {tolerance} ps")
@@ -116,8 +126,8 @@ def clock_connections(path):
     return nets
 
 
-def leaf_check(base_def, eco_def, reference, tree):
-    """A check that each new clock pin is on a leaf net of the base that clocks a REFERENCE register too.
+def leaf_check(base_def, eco_def, reference=None, tree=False):
+    """A check that each new clock pin is on a leaf net of the base, and of a REFERENCE register if one is given.
 
     A leaf net is one whose only clock cell is its driver. With TREE, the
     leaf may be any leaf below the same clock gate or port as a REFERENCE
@@ -157,26 +167,39 @@ def leaf_check(base_def, eco_def, reference, tree):
             if not leaf:
                 faults.append(f"new clock pin {pin} is on {net}, which is no leaf of the base "
                               f"(clock cells {', '.join(drivers) or 'none'})")
-            if tree:
+            if reference is None:
+                joined, where = True, ""
+            elif tree:
                 if roots is None:
                     roots = {root(name, clock_pins, clock_cells) for name, pins in base_nets.items()
                              if any(fnmatch.fnmatchcase(instance, reference) for instance, _ in pins)}
                 top = root(net, clock_pins, clock_cells)
                 joined = top in roots
-                where = f"in the tree of {top} with {reference}"
+                where = f" in the tree of {top} with {reference}"
                 if not joined:
                     faults.append(f"new clock pin {pin} is on {net}, in the tree of {top}, which clocks no "
                                   f"{reference} register")
             else:
                 joined = any(fnmatch.fnmatchcase(instance, reference) for instance in base_instances)
-                where = f"with {reference}"
+                where = f" with {reference}"
                 if not joined:
                     faults.append(f"new clock pin {pin} is on {net}, which clocks no {reference} register")
             if leaf and joined:
-                print(f"eco_clocks: new clock pin {pin} on leaf {net} {where}, driven by {drivers[0]}")
+                print(f"eco_clocks: new clock pin {pin} on leaf {net}{where}, driven by {drivers[0]}")
         return faults
 
     return check
+
+
+def leaf_sinks(eco_def, path):
+    """Clock pins of the leaf nets named in PATH, one a line, as the ECO's DEF connects them."""
+    nets = clock_connections(eco_def)
+    leaves = {}
+    for name in read_text(path, "leaf nets").split():
+        if name not in nets:
+            raise InputError(f"DEF {eco_def}: no clock net {name}, which {path} lists")
+        leaves[name] = [f"{instance}/{pin}" for instance, pin in nets[name]]
+    return leaves
 
 
 def dump(def_file, sdc, spef, corner, platform, out_path):
@@ -211,19 +234,29 @@ def main():
                         help="instances whose clock pins the ECO adds; each must join an existing leaf net")
     parser.add_argument("--leaf-of", metavar="PATTERN",
                         help="register that the leaf net of every new clock pin must clock too")
+    parser.add_argument("--leaf-nets", metavar="FILE",
+                        help="clock nets that gained sinks, one a line, to report the change on each")
     parser.add_argument("--tree", action="store_true",
                         help="let a new clock pin join any leaf below the gate or port that clocks the "
                              "--leaf-of register")
     args = parser.parse_args()
 
     def check():
-        leaf = None
+        leaf, leaves = None, None
+        if (args.leaf_of or args.tree) and not args.new_sinks:
+            raise InputError("--leaf-of and --tree need --new-sinks")
+        if args.tree and not args.leaf_of:
+            raise InputError("--tree needs --leaf-of")
         if args.new_sinks:
-            if not (args.leaf_of and args.base_def and args.eco_def):
-                raise InputError("--new-sinks needs --leaf-of, --base-def and --eco-def")
+            if not (args.base_def and args.eco_def):
+                raise InputError("--new-sinks needs --base-def and --eco-def")
             leaf = leaf_check(args.base_def, args.eco_def, args.leaf_of, args.tree)
+        if args.leaf_nets:
+            if not args.eco_def:
+                raise InputError("--leaf-nets needs --eco-def")
+            leaves = leaf_sinks(args.eco_def, args.leaf_nets)
         if args.arrivals:
-            return compare("arrivals", *args.arrivals, args.tolerance, args.new_sinks, leaf)
+            return compare("arrivals", *args.arrivals, args.tolerance, args.new_sinks, leaf, leaves)
         needed = ("base_def", "base_sdc", "base_spef", "eco_def", "eco_sdc", "eco_spef", "work")
         missing = [name for name in needed if getattr(args, name) is None]
         if missing:
@@ -247,7 +280,8 @@ def main():
             for side, (process, log_path, out_path) in runs.items():
                 if process.wait() != 0 or not os.path.exists(out_path):
                     raise InputError(f"clock arrivals of the {side} at the {corner} corner failed, see {log_path}")
-            passed = compare(corner, runs["base"][2], runs["eco"][2], args.tolerance, args.new_sinks, leaf) and passed
+            passed = compare(corner, runs["base"][2], runs["eco"][2], args.tolerance, args.new_sinks, leaf,
+                             leaves) and passed
         return passed
 
     run_check("eco_clocks", check)

@@ -181,7 +181,51 @@ def test_new_sinks_without_layouts_fail():
     result = run("eco_clocks.py", "--arrivals", case("eco2_clocks_base.tsv"), case("eco2_clocks_joined.tsv"),
                  "--new-sinks", "eco2_dropped_*")
     assert result.returncode == 2
-    assert "--new-sinks needs --leaf-of, --base-def and --eco-def" in result.stderr
+    assert "--new-sinks needs --base-def and --eco-def" in result.stderr
+
+
+def test_tree_without_register_fails():
+    result = new_sink("--new-sinks", "eco2_dropped_*", "--tree")
+    assert result.returncode == 2
+    assert "--tree needs --leaf-of" in result.stderr
+
+
+# New clock pins as the ECO's finish step checks them: any leaf of the start
+def test_new_sink_on_any_leaf_passes(tmp_path):
+    other = moved_sink(tmp_path, "( u_req_in.skid_q\\[82\\]$_DFF_P_ CLK )")
+    result = new_sink("--new-sinks", "eco2_*", eco_def=other)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "new clock pin eco2_dropped_0/CLK on leaf clknet_leaf_1_clk, driven by clkbuf_leaf_1_clk" in result.stdout
+
+
+def test_new_sink_above_the_leaves_fails_on_any_leaf(tmp_path):
+    upper = moved_sink(tmp_path, "( clkbuf_leaf_2_clk A )")
+    result = new_sink("--new-sinks", "eco2_*", eco_def=upper)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "eco2_dropped_0/CLK is on tables_clk, which is no leaf of the base" in result.stdout
+
+
+def test_loaded_leaf_reported(tmp_path):
+    leaves = tmp_path / "leaves"
+    leaves.write_text("clknet_leaf_0_clk\n")
+    result = new_sink("--new-sinks", "eco2_*", "--leaf-nets", str(leaves))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "leaf clknet_leaf_0_clk: 2 pins of the base, largest change +0.209 ps (late fall); " \
+        "new eco2_dropped_0/CLK" in result.stdout
+
+
+def test_loaded_leaf_missing_from_layout_fails(tmp_path):
+    leaves = tmp_path / "leaves"
+    leaves.write_text("clknet_leaf_0_clk\nclknet_leaf_9_clk\n")
+    result = new_sink("--new-sinks", "eco2_*", "--leaf-nets", str(leaves))
+    assert result.returncode == 2
+    assert "no clock net clknet_leaf_9_clk" in result.stderr
+
+
+def test_loaded_leaves_unread_fail(tmp_path):
+    result = new_sink("--new-sinks", "eco2_*", "--leaf-nets", str(tmp_path / "2_apply.clocks"))
+    assert result.returncode == 2
+    assert "2_apply.clocks: No such file or directory" in result.stderr
 
 
 # Scan chains of the release 1.1 ECO: the new flops in one chain
