@@ -1,7 +1,31 @@
 # mre: synthesis, layout from floorplan to GDS, hand-off views and checks
 
+# Levels
+# mre is the release 1.0 layout, which the ECOs of later releases patch.
+# mre_1g is the 1 GHz grade, laid out anew from the present RTL on mre's
+# outline and pins: make grade-TARGET runs TARGET for it.
+LEVEL ?= mre
+ifeq ($(LEVEL),mre_1g)
+DESIGN_JSON = design_1g.json
+MRE_BUILD := $(CURDIR)/build/mre_1g
+FLOW_CONFIG = flow/mre_1g.mk
+FLOW_SDC = flow/flow_1g.sdc
+FUNC_SDC = constraints/mre_1g_func.sdc
+LEVEL_CONFIG = signoff/mre_1g.toml
+# Files of mre's flow that the grade's own include
+LEVEL_INPUTS = flow/config.mk flow/flow.sdc
+LEVEL_CTS_INPUTS = flow/post_cts_1g.tcl flow/macro_offsets.tcl flow/macro_offsets_1g.tsv
+else
 DESIGN_JSON ?= design.json
 MRE_BUILD := $(CURDIR)/build/mre
+FLOW_CONFIG = flow/config.mk
+FLOW_SDC = flow/flow.sdc
+FUNC_SDC = constraints/mre_func.sdc
+LEVEL_CONFIG = signoff/mre.toml
+LEVEL_INPUTS =
+LEVEL_CTS_INPUTS =
+endif
+SHIFT_SDC = constraints/mre_shift.sdc
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -12,6 +36,8 @@ include mk/eco.mk
 include mk/eco2.mk
 include mk/eco2_checks.mk
 include mk/signoff.mk
+include mk/grade.mk
+-include mk/histogram.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
 LOGS = $(MRE_BUILD)/orfs/logs/asap7/mre/base
@@ -46,7 +72,7 @@ define stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/mre_func.sdc
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH))
 
@@ -60,22 +86,29 @@ synth: $(NETLIST)
 # Netlist of the layout
 # Both revisions keep their release 1.0 layouts, which later releases patch.
 # The flow lays out the 1.0 netlist kept in release/1.0, and the present
-# RTL's synthesis only feeds the ECO and the comparisons.
+# RTL's synthesis only feeds the ECO and the comparisons. The grade lays out
+# its own synthesis.
 BASE_NETLIST_KEPT = release/1.0/mre.v
 $(BASE_NETLIST): $(BASE_NETLIST_KEPT) release/1.0/SHA256SUMS
 	mkdir -p $(dir $@)
 	cd release/1.0 && sha256sum --quiet -c SHA256SUMS
 	cp $(BASE_NETLIST_KEPT) $@
 
+ifeq ($(LEVEL),mre_1g)
+LAYOUT_NETLIST = $(NETLIST)
+else
+LAYOUT_NETLIST = $(BASE_NETLIST)
+endif
+
 # Floorplan: outline, pins, scan flops, macros, taps, grid, root clock gates
-FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc constraints/mre_func.sdc flow/outline.py flow/pins.tcl \
-  flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
-$(STAMPS)/floorplan.sha: FORCE | $(BASE_NETLIST)
-	$(call stamp,$(BASE_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) flow/outline.py flow/pins.tcl \
+  flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(LEVEL_INPUTS)
+$(STAMPS)/floorplan.sha: FORCE | $(LAYOUT_NETLIST)
+	$(call stamp,$(LAYOUT_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	mkdir -p $(MRE_BUILD)/floorplan
-	$(PYTHON) flow/outline.py $(BASE_NETLIST) --platform $(PLATFORM_DIR) \
+	$(PYTHON) flow/outline.py $(LAYOUT_NETLIST) --platform $(PLATFORM_DIR) \
 	  --mk $(MRE_BUILD)/floorplan/outline.mk --json $(MRE_BUILD)/floorplan/outline.json
 	$(ORFS) do-yosys
 	$(ORFS) do-1_synth
@@ -85,7 +118,7 @@ floorplan: $(FLOORPLAN_DB)
 
 # Placement: first placement and scan stitching, timing-driven global
 # placement, repair and detailed placement
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl flow/post_place.tcl
+PLACE_INPUTS = $(FLOW_CONFIG) flow/scan_stitch.tcl flow/scan_procs.tcl flow/post_place.tcl $(LEVEL_INPUTS)
 $(STAMPS)/place.sha: FORCE | $(FLOORPLAN_DB)
 	$(call stamp,$(FLOORPLAN_DB) $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS),$(ORFS))
 
@@ -96,7 +129,7 @@ place: $(PLACE_DB)
 
 # Clock tree: macro clock pins on the register tree, then setup and hold
 # repair against the constraints read again
-CTS_INPUTS = flow/config.mk flow/flow.sdc constraints/mre_func.sdc flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) flow/pre_cts.tcl flow/post_cts.tcl $(LEVEL_INPUTS) $(LEVEL_CTS_INPUTS)
 $(STAMPS)/cts.sha: FORCE | $(PLACE_DB)
 	$(call stamp,$(PLACE_DB) $(RESULTS)/3_place.sdc $(CTS_INPUTS),$(ORFS))
 
@@ -107,7 +140,7 @@ $(CTS_DB): $(STAMPS)/cts.sha
 cts: $(CTS_DB)
 
 # Global route, with timing repair on its parasitics
-GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl
+GRT_INPUTS = $(FLOW_CONFIG) flow/pre_global_route.tcl $(LEVEL_INPUTS)
 $(STAMPS)/grt.sha: FORCE | $(CTS_DB)
 	$(call stamp,$(CTS_DB) $(RESULTS)/4_cts.sdc $(GRT_INPUTS),$(ORFS))
 
@@ -118,7 +151,7 @@ $(GRT_DB): $(STAMPS)/grt.sha
 grt: $(GRT_DB)
 
 # Detailed route and fill cells, each stage saved
-ROUTE_INPUTS = flow/config.mk
+ROUTE_INPUTS = $(FLOW_CONFIG) $(LEVEL_INPUTS)
 $(STAMPS)/route.sha: FORCE | $(GRT_DB)
 	$(call stamp,$(GRT_DB) $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS),$(ORFS))
 
@@ -132,8 +165,8 @@ route: $(ROUTE_DB)
 
 # Final database, netlist, DEF, GDS, SPEF for each corner, timing in each
 # mode and corner, clock pin slew at the typical corner, and pictures
-FINAL_INPUTS = flow/config.mk flow/pre_final.tcl flow/spef.tcl flow/timing.tcl constraints/mre_func.sdc \
-  constraints/mre_shift.sdc flow/picture.tcl flow/picture_views.tcl
+FINAL_INPUTS = $(FLOW_CONFIG) flow/pre_final.tcl flow/spef.tcl flow/timing.tcl $(FUNC_SDC) \
+  $(SHIFT_SDC) flow/picture.tcl flow/picture_views.tcl $(LEVEL_INPUTS)
 $(STAMPS)/final.sha: FORCE | $(ROUTE_DB)
 	$(call stamp,$(ROUTE_DB) $(RESULTS)/5_route.sdc $(FINAL_INPUTS),$(ORFS))
 
@@ -149,15 +182,16 @@ $(FINAL)/mre.def: $(STAMPS)/final.sha
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$corner CORNERS=$$corner \
 	    MRE_SPEF=$(FINAL)/mre_$$corner.spef > /dev/null 2>&1 || { tail -30 $(LOGS)/spef_$$corner.log; exit 1; }; \
 	  for mode in $(MODE_NAMES); do \
+	    sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner CORNERS=$$corner \
-	      MRE_SPEF=$(FINAL)/mre_$$corner.spef MRE_MODE_SDC=$(CURDIR)/constraints/mre_$$mode.sdc \
+	      MRE_SPEF=$(FINAL)/mre_$$corner.spef MRE_MODE_SDC=$(CURDIR)/$$sdc \
 	      MRE_TIMING_REPORT=$(FINAL)/timing_$${mode}_$$corner.rpt > /dev/null 2>&1 \
 	      || { tail -30 $(LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
 	    grep -h '^Timing\|^worst slack\|^tns' $(LOGS)/timing_$${mode}_$$corner.log | paste -sd ' '; \
 	  done; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_func_typ CORNERS=typ \
-	  MRE_SPEF=$(FINAL)/mre_slow.spef MRE_MODE_SDC=$(CURDIR)/constraints/mre_func.sdc \
+	  MRE_SPEF=$(FINAL)/mre_slow.spef MRE_MODE_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  MRE_TIMING_REPORT=$(FINAL)/timing_func_typ.rpt > /dev/null 2>&1 || { tail -30 $(LOGS)/timing_func_typ.log; exit 1; }
 	grep -h '^worst clock pin slew' $(LOGS)/timing_func_typ.log
 	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(RESULTS)/6_final.def MRE_PICTURE_STEM=$(FINAL)/mre MRE_PICTURE_ROUTED=1 \
@@ -169,13 +203,13 @@ final: $(FINAL)/mre.def
 # Hand-off views: GDS, LEF abstract, netlist, SPEF for each corner, the
 # signed-off SDC of each mode, and a Liberty model for each corner, written
 # from the functional mode in a session of its own.
-VIEWS_INPUTS = flow/views.tcl constraints/mre_func.sdc constraints/mre_shift.sdc
+VIEWS_INPUTS = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(VIEWS)/mre.lef: $(FINAL)/mre.def $(VIEWS_INPUTS)
 	rm -rf $(VIEWS) $(MRE_BUILD)/views_work
 	mkdir -p $(VIEWS) $(MRE_BUILD)/views_work
 	cp $(FINAL)/mre.gds $(FINAL)/mre.v $(foreach corner,$(CORNER_NAMES),$(FINAL)/mre_$(corner).spef) $(VIEWS)/
-	cp constraints/mre_func.sdc constraints/mre_shift.sdc $(VIEWS)/
-	grep -v '^set_driving_cell' constraints/mre_func.sdc > $(MRE_BUILD)/views_work/mre_model.sdc
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(MRE_BUILD)/views_work/mre_model.sdc
 	first=1; for corner in $(CORNER_NAMES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    MRE_VIEWS=$(VIEWS) MRE_MODEL_SDC=$(MRE_BUILD)/views_work/mre_model.sdc MRE_VIEWS_LEF=$$first > /dev/null 2>&1 \
@@ -208,7 +242,7 @@ ci-flow: $(PLACE_DB)
 
 # Early sign-off on the placed DEF
 early: $(PLACE_DB)
-	signoff run signoff/mre.toml --early $(MRE_BUILD)/place/mre.def
+	signoff run $(LEVEL_CONFIG) --early $(MRE_BUILD)/place/mre.def
 
 # Equivalence of the synthesized netlist with the RTL: the rule of
 # tools/tools.mk, with the synthesized netlist where it takes the placed one.
@@ -216,6 +250,12 @@ early: $(PLACE_DB)
 # come from the ECO and are proved by its own targets. Inputs are copied
 # only when their content changes, so the proof is not redone for nothing.
 SYNTH_EQUIV_INPUTS = $(MRE_BUILD)/equiv_inputs
+ifeq ($(LEVEL),mre_1g)
+# The grade's placed netlist is its own, with the scan chains stitched.
+equivalence: $(MRE_BUILD)/place/mre.v $(NETLIST)
+	$(MAKE) --no-print-directory -f tools/tools.mk $(EQUIV_DIR)/pass \
+	  MRE_BUILD=$(MRE_BUILD) EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)"
+else
 equivalence: $(NETLIST)
 	mkdir -p $(SYNTH_EQUIV_INPUTS)/place $(SYNTH_EQUIV_INPUTS)/synth
 	cmp -s $(NETLIST) $(SYNTH_EQUIV_INPUTS)/place/mre.v || cp $(NETLIST) $(SYNTH_EQUIV_INPUTS)/place/mre.v
@@ -224,6 +264,7 @@ equivalence: $(NETLIST)
 	  || { rm -rf $(SYNTH_EQUIV_INPUTS)/synth/hints; cp -r $(MRE_BUILD)/synth/hints $(SYNTH_EQUIV_INPUTS)/synth/hints; }
 	$(MAKE) --no-print-directory -f tools/tools.mk $(EQUIV_DIR)/pass \
 	  MRE_BUILD=$(SYNTH_EQUIV_INPUTS) EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)"
+endif
 $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/place/mre.def: | $(PLACE_DB)
 
 # Floorplan and scan targets held against the placed design
@@ -235,20 +276,28 @@ check-floorplan: $(PLACE_DB)
 test-check-floorplan:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
-# The small routed picture at the head of the README, generated from the
-# final DEF by flow/picture.tcl and committed as runs/mre_layout.png
-readme-picture: $(FINAL)/mre.def
-	mkdir -p $(MRE_BUILD)/readme
-	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(FINAL)/mre.def MRE_PICTURE_STEM=$(MRE_BUILD)/readme/mre MRE_PICTURE_ROUTED=1 \
-	  MRE_PICTURE_PIXELS=420 $(PICTURE) flow/picture.tcl > $(MRE_BUILD)/readme/picture.log 2>&1 || { tail -20 $(MRE_BUILD)/readme/picture.log; exit 1; }
-	cp $(MRE_BUILD)/readme/mre_routing.png runs/mre_layout.png
+# The README's pictures of the latest layout of each level: for mre the base
+# revision's release 1.1 layout, for the grade its own final layout
+ifeq ($(LEVEL),mre_1g)
+README_DEF = $(FINAL)/mre.def
+README_STEM = runs/mre_1g
+else
+README_DEF = $(CURDIR)/build/mre_eco2/final/mre.def
+README_STEM = runs/mre
+endif
 
-# The final layout without wiring, its cells coloured by unit and its macros
-# named, committed as runs/mre_units.png
-unit-picture: $(FINAL)/mre.def scripts/unit_picture.py
+# The small routed picture, generated from the DEF by flow/picture.tcl
+readme-picture: $(README_DEF)
 	mkdir -p $(MRE_BUILD)/readme
-	$(PYTHON) scripts/unit_picture.py $(FINAL)/mre.def --lef-dir $(PLATFORM_DIR)/lef --out $(MRE_BUILD)/readme/mre_units.png
-	cp $(MRE_BUILD)/readme/mre_units.png runs/mre_units.png
+	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(README_DEF) MRE_PICTURE_STEM=$(MRE_BUILD)/readme/mre MRE_PICTURE_ROUTED=1 \
+	  MRE_PICTURE_PIXELS=420 $(PICTURE) flow/picture.tcl > $(MRE_BUILD)/readme/picture.log 2>&1 || { tail -20 $(MRE_BUILD)/readme/picture.log; exit 1; }
+	cp $(MRE_BUILD)/readme/mre_routing.png $(README_STEM)_layout.png
+
+# The layout without wiring, its cells coloured by unit and its macros named
+unit-picture: $(README_DEF) scripts/unit_picture.py
+	mkdir -p $(MRE_BUILD)/readme
+	$(PYTHON) scripts/unit_picture.py $(README_DEF) --lef-dir $(PLATFORM_DIR)/lef --out $(MRE_BUILD)/readme/mre_units.png
+	cp $(MRE_BUILD)/readme/mre_units.png $(README_STEM)_units.png
 
 # Pin positions of both revisions of release 1.1, generated into the
 # integration notes' pin page from the final DEFs, each compared with its

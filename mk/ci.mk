@@ -1,16 +1,24 @@
 # What CI runs on every landing
 CI_OUT = build/ci
 
-.PHONY: ci ci-signoff ci-model
+.PHONY: ci ci-signoff ci-signoff-grade ci-model
 
 ci-signoff:
 	rm -rf $(CI_OUT)/signoff
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
 
+# The 1 GHz grade's bench runs at the grade's period.
+ci-signoff-grade:
+	rm -rf $(CI_OUT)/signoff_1g
+	signoff run signoff/mre_1g.toml --only lock,design,bench --out $(CI_OUT)/signoff_1g
+
 ci-model:
 	$(PYTHON) -m pytest -q model tests
 
-ci: ci-signoff ci-model
+ci: ci-signoff ci-signoff-grade ci-model
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equivalence
+	$(MAKE) grade-ci-flow
+	$(MAKE) grade-early
+	$(MAKE) grade-equivalence

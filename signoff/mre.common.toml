@@ -1,7 +1,7 @@
-# Sign-off settings that both revisions of mre share: the limits, macro
-# models, inserted scan, power window and feed points, structure and
-# crossings. Each revision's configuration includes this file.
-include = "signoff/mre.limits.toml"
+# Sign-off settings that both revisions of mre and its 1 GHz grade share:
+# electrical limits, macro models, inserted scan, power window and feed
+# points, structure and crossings. Each configuration includes this file
+# after the specification's limits of its level.
 
 # Electrical limits that the mode SDCs set (set_max_transition, set_max_fanout)
 [timing]

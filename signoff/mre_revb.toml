@@ -1,8 +1,8 @@
 # Sign-off of revision B of mre, release 1.1: revision B's signed-off 1.0
 # layout (the top-level I/O ECO on the base's routed database) with the
 # functional ECO of release 1.1. Limits, macro models, scan, power, structure
-# and crossings come from the file that the base revision includes too.
-include = "signoff/mre.common.toml"
+# and crossings come from the files that the base revision includes too.
+include = ["signoff/mre.limits.toml", "signoff/mre.common.toml"]
 name = "mre-revb"
 design = "design.json"
 
