@@ -37,7 +37,7 @@ include mk/eco2.mk
 include mk/eco2_checks.mk
 include mk/signoff.mk
 include mk/grade.mk
--include mk/histogram.mk
+include mk/histogram.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
 LOGS = $(MRE_BUILD)/orfs/logs/asap7/mre/base
