@@ -299,12 +299,16 @@ unit-picture: $(README_DEF) scripts/unit_picture.py
 	$(PYTHON) scripts/unit_picture.py $(README_DEF) --lef-dir $(PLATFORM_DIR)/lef --out $(MRE_BUILD)/readme/mre_units.png
 	cp $(MRE_BUILD)/readme/mre_units.png $(README_STEM)_units.png
 
-# Pin positions of both revisions of release 1.1, generated into the
-# integration notes' pin page from the final DEFs, each compared with its
-# release 1.0 layout
-pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def scripts/pin_list.py
+# Pin positions of both revisions of release 1.1, each compared with its
+# release 1.0 layout, and of the 1 GHz grade, compared with the base
+# revision's release 1.1 layout, generated into the integration notes' pin
+# page from the final DEFs
+pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def grade-final scripts/pin_list.py
 	$(PYTHON) scripts/pin_list.py --earlier "release 1.0" \
 	  --revision "Base revision" build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v \
 	    build/mre/final/mre.def build/mre/final/mre.v \
 	  --revision "Revision B" build/mre_revb_eco2/final/mre.def build/mre_revb_eco2/final/mre.v \
-	    build/mre_revb/final/mre.def build/mre_revb/final/mre.v --out doc/pins.rst
+	    build/mre_revb/final/mre.def build/mre_revb/final/mre.v \
+	  --revision "1 GHz grade" build/mre_1g/final/mre.def build/mre_1g/final/mre.v \
+	    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "base revision 1.1" \
+	  --unchanged "1 GHz grade" --out doc/pins.rst

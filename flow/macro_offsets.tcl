@@ -79,7 +79,7 @@ proc planned_pins { } {
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
       if { ![regexp $::env(MRE_MACRO_CLOCK_PINS) $name] || [$iterm getNet] eq "NULL" } { continue }
-      set plan [planned_offset [$inst getName] $name]
+      set plan [planned_offset [string map {\\ ""} [$inst getName]] $name]
       if { ![llength $plan] } { error "macro offsets: no plan for [$inst getName]/$name" }
       set buffer [[driving_iterm [$iterm getNet]] getInst]
       lappend found [list "[$inst getName]/$name" $buffer {*}$plan]
@@ -130,8 +130,22 @@ foreach pin [all_registers -clock_pins] {
 }
 measure
 
-# Too late: the macro buffer moves one tree level up, as long as a level is
-# left below the root gate.
+# Is a net the root gate's output or the trunk that its first buffer drives?
+proc trunk_net { net } {
+  set driver [driving_iterm $net]
+  if { $driver eq "" } { return 1 }
+  set inst [$driver getInst]
+  if { [string match $::env(MRE_ROOT_GATES) [$inst getName]] } { return 1 }
+  set input [input_iterm $inst]
+  if { $input eq "" } { return 1 }
+  set above [driving_iterm [$input getNet]]
+  return [expr { $above ne "" && [string match $::env(MRE_ROOT_GATES) [[$above getInst] getName]] }]
+}
+
+# Too late: the macro buffer moves one tree level up. It never moves onto
+# the trunk below a root gate: the wire of a repeater there slowed the
+# resolver's trunk to 90 ps at SS, over the clock transition limit (Run 24).
+set moves 0
 for { set round 0 } { $round < 4 } { incr round } {
   set moved 0
   foreach entry [planned_pins] {
@@ -141,10 +155,11 @@ for { set round 0 } { $round < 4 } { incr round } {
     set driver [driving_iterm [$input getNet]]
     if { $driver eq "" || [string match $::env(MRE_ROOT_GATES) [[$driver getInst] getName]] } { continue }
     set above [input_iterm [$driver getInst]]
-    if { $above eq "" } { continue }
+    if { $above eq "" || [trunk_net [$above getNet]] } { continue }
     $input disconnect
     $input connect [$above getNet]
     incr moved
+    incr moves
   }
   if { $moved == 0 } { break }
   measure
@@ -173,5 +188,5 @@ foreach entry [planned_pins] {
   puts [format "Clock tree: %s at %+.1f ps, planned %+.1f within %.1f" $pin_name [offset_of $pin_name $buffer] \
     $offset $tolerance]
 }
-puts "Clock tree: $count macro clock delay buffers"
+puts "Clock tree: $moves macro clock buffers moved up, $count delay buffers"
 detailed_placement

@@ -38,5 +38,5 @@ grade-pins: grade-final $(CURDIR)/build/mre_eco2/final/mre.def
 	mkdir -p build/checks-1g
 	$(PYTHON) scripts/pin_list.py --unchanged "1 GHz grade" \
 	  --revision "1 GHz grade" $(GRADE_FINAL)/mre.def $(GRADE_FINAL)/mre.v \
-	    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "the base revision's release 1.1" \
+	    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "base revision 1.1" \
 	  --out build/checks-1g/pins.rst
