@@ -102,3 +102,18 @@ The plan was reviewed twice, apart from its writing, by working concrete cases t
      - medium
      - The drop wins: the flag is cleared with the write's ones and then ORed with the drops of the same cycle, like bits 2:0. A write to ``DROPS`` leaves the flags alone, and ``rst_n`` clears them.
      - ``+test=apb`` (a drop swept across the cycle of a clearing write and of a write of the other bits), the same sweep in ``+test=status`` with the bound monitor that sees the exact cycle, run by hand; ``+test=reset_core``, ``+test=random``; model test ``test_drop_in_the_cycle_of_its_clear_keeps_the_flag``
+   * - G1
+     - The 1 GHz grade's plan kept the macro clocks where the tree leaves them. The node memory's inputs, on the one-cycle next-pointer loop, had 122.0 ps at 1,111 ps only because its clock fell 52.2 ps after its subtree's registers, and 11.0 ps at 1,000 ps (Run 22). Quadrant 1's queue write had 5.7 ps the same way.
+     - high
+     - Every macro clock arrival of the grade is planned with its reason (node memory +40 ps, queue files +20 ps, the resolver's macros 0, each within 20 ps), the clock tree step moves each pin to its plan, and the check holds the routed layout to it on both sides at SS and for hold at FF.
+     - The macro clock slack report on the grade (``make grade-checks``, Run 24 and the release run)
+   * - G2
+     - The grade's limits bounded the die area only, so a 160 x 197 um die (31,520 um2) or a narrower one passed, and neither fits ``mre``'s slot or its pins.
+     - high
+     - Goals on the die's width and height within 0.01 um of 150.66 and 209.25 um in the grade's limits, and the grade's pins compared with the base revision's release 1.1 DEF as an own check that fails on any change.
+     - Sign-off goals ``die_width_um`` and ``die_height_um``; ``make grade-pins``
+   * - G3
+     - With the bench locked for the grade, its pending list is locked too, and a row ``*`` would let an open item of the released levels be listed, so that their sign-off read OPEN and not FAIL.
+     - medium
+     - The released levels are held by their release bars, which allow nothing open, and by their DEFs rebuilding byte for byte, in the same run as the grade's release.
+     - ``make signoff`` from a clean checkout: ``--release`` of ``mre`` and ``mre-revb``, and the start checksums of the ECO (the release run)

@@ -84,6 +84,27 @@ Changes in release 1.1
 
 Release 1.1 adds four sticky flags to ``STATUS``, one for each quadrant's dropped copies in bits 6:3 (Umangite-MRE interface, Table access over APB). Software that polled the four ``DROPS`` counters to learn of a drop can read ``STATUS`` instead. Nothing changes at the ports. Every pin, the outline, the abstract's pins and obstructions, the supply straps, the constraints and the port budgets of both revisions are those of release 1.0, so the top needs no change of floorplan or constraints. The layouts were patched rather than laid out again, so the timing models, netlist, SPEF and GDS change a little and must be taken from release 1.1's views. Each chain of scan is as in 1.0 except one, which holds four more flops (Umangite-MRE specification, Scan). The block's worst slacks are those of release 1.0: setup +87.2 ps at SS and hold +8.8 ps at FF in sign-off (Run 20).
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade, ``mre_1g``, is the same block laid out anew for a 1 ns core clock, for the chip's faster grade. It takes the base revision's place: it has the same outline, the same 532 signal pins at the same layer, edge and position, and the same supply straps on M8 and M9, so the top's floorplan, pin plan and power plan stay as they are. ``make grade-pins`` compares every pin and the die with the base revision's release 1.1 DEF and fails on any change. Revision B has no 1 GHz layout.
+
+==================== =========================================================== ===========================================================
+Item                 Same as the base revision                                   Different
+==================== =========================================================== ===========================================================
+Function             Release 1.1's RTL, registers, tables and ``STATUS`` flags
+Outline and pins     150.66 x 209.25 um, every pin, the abstract's obstructions
+Port budgets         The same external delays in ps, from the mean clock arrival ``clk`` is 1 ns, so each path inside has 111 ps less
+                     at the port registers
+Clocks and resets    ``apb_clk`` at 10 ns, the reset rules, shift at 100 MHz     ``clk`` at 1 ns
+Timing models        The same files, modes and corners                           Written from the grade's own layout and constraints
+                                                                                 (``mre_1g_func.sdc``), with its own clock latency
+Power                The same grid and feed points                               86.2 mW at full load, against 77.8 mW (sign-off, Runs 25 and 21)
+Threshold voltage    RVT and LVT, no SLVT                                        14.4% of cells LVT, against 7.9%
+==================== =========================================================== ===========================================================
+
+``make grade-views`` writes the grade's views to ``build/mre_1g/views/``, with the files of the table below, except that the functional constraints are ``mre_1g_func.sdc``. The timing models' cell is named ``mre`` in both grades, so a top reads the views of one grade at a time.
+
 Hand-off views
 --------------
 

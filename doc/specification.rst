@@ -719,3 +719,111 @@ New nets are routed with three times the usual spacing from every other wire, on
 The repair of the patch's nets holds every path of the patch to the worst hold slack of the 1.0 layout (8.7 ps at FF, as the apply step reads it), not just to zero, so that the chip's flat timing, in which a block's hold reads a few ps worse than alone, finds nothing worse in 1.1 than in 1.0.
 
 Revision B's own bounds still hold between the two release 1.1 layouts: link 3's pins on the south edge with the 590 ps and 555 ps budgets in its constraints, at most 3% of the base's placed cells added, moved or resized and none removed, and clock arrivals within 1 ps of the base's. Sign-off's frozen check of revision B now starts from revision B's own 1.0 layout, so ``make eco-checks`` judges these bounds. Each check is described in the checks page (Umangite-MRE checks).
+
+1 GHz grade
+-----------
+
+The 1 GHz grade, ``mre_1g``, is release 1.1's RTL laid out anew for a 1,000 ps core clock at SS (0.63 V, 100 C). It has ``mre``'s outline (150.66 x 209.25 um) and every pin of ``mre`` at the same layer, edge and place, so it drops into the base revision's slot on the chip. Revision B is not laid out at 1 GHz. The targets of the Targets table hold at the grade's period, with the same 35 ps setup and 8 ps hold uncertainty and 5% OCV. The port budgets stay in picoseconds, since the time outside the block does not shrink with its clock, so each leaves 111 ps less inside: 1,000 - 500 - 35 = 465 ps on the request bus.
+
+What the grade keeps and changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===================================================================================================
+Item               In the grade
+================== ===================================================================================================
+RTL                Release 1.1's, unchanged
+Constraints        ``constraints/mre_1g_func.sdc``: ``mre``'s functional constraints with ``clk`` at 1,000 ps and the
+                   bounds of the resets and the APB crossing at one core period (1,000 ps). Shift mode is ``mre``'s
+                   (``constraints/mre_shift.sdc``), since scan shifts at 100 MHz in both.
+Synthesis          From the RTL at 1,000 ps, RVT and LVT, flops and clock gates RVT (``design_1g.json``)
+Floorplan          ``mre``'s outline, pins, macro places and grid, from the same scripts (``flow/mre_1g.mk`` includes
+                   ``flow/config.mk``)
+Scan               Eight chains of 1,097 flops, stitched by location as in ``mre``
+Clock tree         ``mre``'s, with each macro clock pin then moved to its planned offset (below)
+Electrical limits  ``mre``'s: data transition 160 ps, clock transition 85 ps, fanout 32
+================== ===================================================================================================
+
+The macros stay where ``mre`` has them. Run 22 timed release 1.1's layout at 1,000 ps: none of its 32 failing endpoints was on a macro's side, and they were all deep one-cycle logic, which a synthesis at the new period shortens. The grade's own layout confirmed it: its worst macro side has 70.0 ps (Run 25), so no path calls for a macro to move.
+
+Macro clock offsets
+~~~~~~~~~~~~~~~~~~~
+
+In ``mre`` the macros' clocks fall where the tree leaves them, 67 ps early to 99 ps late against their registers (Macro clock arrivals). In the grade each macro clock pin has a planned offset from the mean clock arrival at the registers of its root gate, and the clock tree step holds it there. A late macro clock gives time to the paths into the macro and takes it from the paths out of it, so the offset follows from which side is tight.
+
+=================================== ============ ========= ========================================================================
+Macro clock pins                    Offset (ps)  Tolerance Reason
+=================================== ============ ========= ========================================================================
+Node memory                         +40          20        Its address comes from the walker's one-cycle next-pointer loop, which
+                                                           had 11.0 ps at 1,000 ps in Run 22, while its read data had 593.7 ps
+Queue files, ``wclk`` and ``rclk``  +20          20        The write mask and data come from the copy router through a buffered
+                                                           fan-out (quadrant 1: 5.7 ps in Run 22), while the read side had over
+                                                           300 ps. Both clocks of a file move together.
+Flood bank 0, group 0 bitmap bank   +30          20        They stand at the north end of the resolver's tree. Its level 2 nets
+                                                           reach them late, and its trunk can't take their buffers (below). Both
+                                                           sides keep over 160 ps there.
+Flood banks, group banks, isolation 0            20        Both sides had over 100 ps in Run 22 and the read data goes to deep
+file                                                       resolver logic, so none is favoured
+=================================== ============ ========= ========================================================================
+
+The plan is ``flow/macro_offsets_1g.tsv``, which the flow and the check both read. After ``mre``'s clock tree steps (``flow/post_cts.tcl``), ``flow/macro_offsets.tcl`` estimates the arrivals from the placement. While a pin is more than half its tolerance late, its macro buffer, or the first repeater in front of it, moves up one tree level, and while a pin is more than half its tolerance early, a BUFx2 delay buffer goes in ahead of its buffer. Timing is then repaired again. A buffer never moves onto the trunk that a root gate's first buffer drives. In Run 24 it did, for three of the resolver's macros, and the wire to their repeaters slowed that trunk to 89.8 ps at SS and a delay buffer's input to 101.2 ps, over the 85 ps clock transition limit. With the rule, flood bank 0 and group 0's bitmap bank stay on level 2 nets, about 35 ps late, and their plan says so. In Run 25 the step moved five buffers up and added 24 delay buffers, and the worst clock transition is 78.9 ps at SS. The macro clock slack report (``make grade-checks``) holds every pin to its plan on the routed layout, and reports setup on both sides at SS and hold on both sides at FF:
+
+============================== ============ ============ ============ ============ =========== ==============================
+Clock pin                      Offset, SS   Setup into   Setup out of Hold into,   Hold out    Hangs on
+                               (ps)         (ps)         (ps)         FF (ps)      of, FF (ps)
+============================== ============ ============ ============ ============ =========== ==============================
+Quadrant 0 queue file ``rclk`` +27.9        658.6        374.4        21.9         211.0       level 3 net, 1 delay
+Quadrant 0 queue file ``wclk`` +27.4        70.0                      23.1                     level 3 net, 1 delay
+Quadrant 1 queue file ``rclk`` +7.3         596.1        389.2        22.3         201.2       level 2 net, repeater
+Quadrant 1 queue file ``wclk`` +7.7         152.9                     28.8                     level 2 net, repeater
+Quadrant 2 queue file ``rclk`` +24.1        592.6        338.9        37.2         208.0       level 2 net, 4 delay
+Quadrant 2 queue file ``wclk`` +24.6        146.0                     27.4                     level 2 net, 4 delay
+Quadrant 3 queue file ``rclk`` +21.7        618.1        349.2        20.0         211.5       level 2 net, 1 delay, repeater
+Quadrant 3 queue file ``wclk`` +23.3        233.5                     31.0                     level 2 net, 1 delay, repeater
+Flood bank 0                   +34.7        236.9        206.8        33.8         241.1       leaf net, repeater
+Flood bank 1                   -2.6         287.8        261.0        33.9         211.6       leaf net
+Flood bank 2                   +9.1         375.7        144.1        21.0         213.6       leaf net, 1 delay
+Flood bank 3                   +8.9         305.4        122.5        24.4         227.9       trunk, 1 delay, repeater
+Group 0 bitmap bank            +39.0        213.6        165.4        32.6         239.9       leaf net, repeater
+Group 0 record bank            +1.5         284.8        222.5        40.2         212.2       leaf net
+Group 1 bitmap bank            +3.5         336.7        182.3        28.3         213.4       trunk, 1 delay, repeater
+Group 1 record bank            +10.6        399.8        187.1        18.9         217.2       trunk, 3 delay
+Isolation file ``rclk``        +9.9         408.4        331.7        26.5         201.0       trunk, 3 delay
+Isolation file ``wclk``        +9.5         402.7                     18.4                     trunk, 3 delay
+Node memory                    +36.5        99.4         605.7        29.7         191.4       level 3 net, repeater
+============================== ============ ============ ============ ============ =========== ==============================
+
+The figures are from Run 25's final DEF with its slow and fast SPEF. "Hangs on" names the net whose driver the macro buffer hangs from, past its delay buffers and repeater: the trunk below the root gate, a level 2 or 3 net of the tree, or a leaf net. Four of the resolver's macros are on the trunk as ``mre``'s rule put them, since their nearest leaves hang right under it. The tightest sides are quadrant 0's queue write (70.0 ps) and the node memory's inputs (99.4 ps), against a worst setup slack of the whole block of +77.3 ps at SS. The macros' spread at SS is 46.3 ps in Run 25's clock report, against 165.4 ps in ``mre`` (Run 15).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The grade uses RVT and LVT as ``mre`` does, with every flop, latch and clock gate RVT. SLVT was not needed: the layout met setup at SS without it in both Run 23 and Run 24, so no path was given SLVT and the grade has 0 SLVT cells. Of the 45,866 placed cells, 6,617 are LVT (14.4%), against 7.9% in the base revision's release 1.1 layout. Idle power is 8.52% of full load at 1 GHz (``make grade-checks``, SS libraries with every Vt's leakage, Run 24), against 15%.
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``mre``'s. The grade's limits scale the macro powers for the IR analysis by 1,000/900 (3.34 mW for the node memory, 1.67 mW for each 256-word macro, 1.12 mW for each register file). With the same feed points, sign-off reads 2.81% (19.7 mV) on VDD and 2.14% on VSS (Run 25) on VDD, against 3%, so the grid is unchanged.
+
+Figures
+~~~~~~~
+
+The figures are from Run 25's sign-off and own checks, beside those of the base revision's release 1.1 at 1,111 ps (Run 21).
+
+==================================== ================= ========================== ==========================
+Figure                               Limit             ``mre_1g``, 1,000 ps       ``mre`` 1.1, 1,111 ps
+==================================== ================= ========================== ==========================
+Setup slack, SS                      >= 0              +77.3 ps                   +87.2 ps
+Hold slack, FF                       >= 0              +7.9 ps                    +8.8 ps
+Placed cells                         report            45,866                     46,367
+Cell and macro area, utilization     report            16,682.8 um2, 56.1%        16,725 um2, 56.3%
+Wire length                          report            374,074 um                 380,159 um
+Power, workload full load            report            86.2 mW                    77.8 mW
+Static IR drop, VDD                  <= 3%             2.81%                      2.53%
+Clock skew (sign-off)                report            32.4 ps                    44.8 ps
+Worst data transition, SS            <= 160 ps         142.1 ps                   142.7 ps
+Worst clock transition, SS           <= 85 ps          78.9 ps                    63.6 ps (Run 15)
+Idle power against full load         <= 15%            8.49%                      9.12%
+SLVT and LVT shares                  SLVT <= 35%       0% and 14.4%               0% and 7.9%
+==================================== ================= ========================== ==========================
+
+The macro powers of the grade's IR analysis are the scaled ones above, and ``mre``'s are those of 900 MHz. The clock transition of ``mre`` is from its clock report on Run 15, whose tree the ECO left as it was.

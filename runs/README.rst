@@ -27,6 +27,10 @@ Run  Subject                        Stage reached     WNS            TNS        
 19   release 1.1, clean checkout    final, sign-off   +87.2          0            +4.9 (FF)    0             0          16,724 um2, 56.3%
 20   release 1.1 ECO, isolation     final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,725 um2, 56.3%
 21   release 1.1, release bars      final, sign-off   +87.2          0            +8.8 (FF)    0             0          16,725 um2, 56.3%
+22   1.1 layout at 1 GHz, measured  final (timed)     -27.2          -378.2       not timed    n/a           n/a        16,725 um2, 56.3%
+23   1 GHz grade, mre's flow        final, sign-off   +54.3          0            +7.5 (FF)    0             0          16,660 um2, 56.0%
+24   grade, planned macro offsets   final, sign-off   +65.9          0            +9.1 (FF)    0             0          16,695 um2, 56.2%
+25   grade, offsets off the trunks  final, sign-off   +77.3          0            +7.9 (FF)    0             0          16,683 um2, 56.1%
 ==== ============================== ================= ============== ============ ============ ============= ========== ==================
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.

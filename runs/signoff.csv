@@ -49,3 +49,27 @@ mre-revb,setup_slack_ns,0.087216
 mre-revb,synth_cells,34309
 mre-revb,timed_endpoints,48302
 mre-revb,wire_length_um,380365
+mre_1g,bench_copy_rate,2.0001
+mre_1g,bench_copy_rate_random,2.0003
+mre_1g,bench_first_copy_latency,9
+mre_1g,bench_idle_end_ns,82927.5
+mre_1g,bench_idle_start_ns,79927.5
+mre_1g,bench_load_end_ns,23672.5
+mre_1g,bench_load_start_ns,18554.5
+mre_1g,bench_node_rate,1
+mre_1g,bench_node_rate_blocked,0.9803
+mre_1g,bench_request_rate,1.0002
+mre_1g,bench_request_rate_blocked,1.0002
+mre_1g,cell_area_um2,7022.53
+mre_1g,core_area_um2,29989.5
+mre_1g,die_area_um2,31525.6
+mre_1g,excepted_endpoints,194
+mre_1g,exceptions,8
+mre_1g,hold_slack_ns,0.007902
+mre_1g,max_delays_ns,1
+mre_1g,period_ns,1
+mre_1g,power_mw,86.1719
+mre_1g,setup_slack_ns,0.077258
+mre_1g,synth_cells,34905
+mre_1g,timed_endpoints,48302
+mre_1g,wire_length_um,374074
