@@ -24,11 +24,15 @@ Make target        Script                         What it measures              
                                                   subtree, the port registers and the macros, and       transition limit; every section found; the
                                                   the slew on every clock-net pin                       rest is reported
 ``macro-clock-``   ``scripts/macro_clock_slack``  Arrival at each macro clock pin beside the worst      Every macro and clock pin found, with a setup
-``slack``          ``.tcl``                       setup slack into and out of the macro, at SS          path on each side; the rest is reported
+``slack``          ``.tcl``                       setup and hold slack into and out of the macro, at    and hold path on each side and hold zero or
+                                                  SS and at FF, and with a plan of offsets, each pin's  better; with a plan, each offset within its
+                                                  offset against it                                     tolerance
 ``status-meet``    ``scripts/status_meet.py``     The status test with a monitor bound into the table   The bench passes, and a drop meets its
                                                   engine: the drop flags where a drop and the clearing  clearing write in every quadrant
                                                   write of its flag take effect in the same cycle
 ================== ============================== ===================================================== =============================================
+
+``make grade-checks`` runs the same checks on the 1 GHz grade's final layout (``build/mre_1g/final/``), with the grade's design file and constraints and its plan of macro clock offsets (``flow/macro_offsets_1g.tsv``), and adds the floorplan check and ``make grade-pins``, which compares the grade's pins and die with the base revision's release 1.1 DEF and fails on any change (``scripts/pin_list.py --unchanged``). ``make slack-histogram`` (``scripts/slack_histogram.tcl``) sorts every setup endpoint of a layout by unit and path kind, and fails on an endpoint that it can't place in either.
 
 ``make checks`` runs all eight on the final design (the last on the RTL), as the sign-off target does after its own run: the netlist, DEF and parasitics in ``build/mre/final/``, and the routed DEF before fill for the count. ``make checks-early`` runs the first five before the clock tree exists, on the synthesized netlist and the placed design. Every check runs even when another fails, and any failure fails the target. ``make test-checks`` runs every script on its bad input (below). The simulations run through ``tools/simulate`` and take a few seconds each. The idle power check takes a few minutes, most of it in reading the libraries twice, and the clock report under a minute a corner.
 
@@ -127,6 +131,16 @@ mended short chain                                        core cycles that the l
                                                           case put on a data net (``clock_regfile.def`` passes)
 ``macro_slack_no_read.def``         ``macro_clock_slack`` A macro whose read side has no setup path (``macro_slack.def``
                                     ``.tcl``              passes)
+``macro_slack_hold_short.sdc``      ``macro_clock_slack`` A minimum delay that makes hold into the macro negative at FF
+                                    ``.tcl``
+``macro_slack_offsets_far.tsv``     ``macro_clock_slack`` A plan whose offset the macro misses, and in the tests a plan
+                                    ``.tcl``              line that matches no pin and one that can't be read
+``macro_slack.def`` with a chain of ``macro_clock_slack`` Passes: the tree net is found past a delay buffer and a
+buffers, written by the test        ``.tcl``              repeater (with the rule of one repeater it failed)
+``pin_list_cut.def`` with a moved   ``pin_list.py``       A pin moved against the earlier DEF under ``--unchanged``
+pin, written by the test
+A missing SPEF, constraints with no ``slack_histogram``   The histogram can't time or classify the design
+clock, an unknown unit              ``.tcl``
 ``mre_tables.sv`` with the clear     ``status_meet.py``    The clear winning over a drop of its own cycle, planted by the
 made to win, written by the test                          test in a copy of the RTL file: the monitored trial reads the
                                                           flag clear
