@@ -56,7 +56,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/revb_finish.spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $results/revb_finish.spef }
-read_sdc $::env(MRE_ROOT)/flow/flow.sdc
+read_sdc $::env(MRE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -12,9 +12,9 @@ read_def $::env(MRE_ECO_IN_DEF)
 set block [ord::get_db_block]
 set out $::env(MRE_ECO_OUT)
 
-# Constraints of the layout: revision B's functional mode with scan_en free
+# Constraints of the layout: the level's functional mode with scan_en free
 set ::clock_tree_built 1
-read_sdc $::env(MRE_ROOT)/flow/flow.sdc
+read_sdc $::env(MRE_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
