@@ -37,6 +37,7 @@ include mk/eco2.mk
 include mk/eco2_checks.mk
 include mk/signoff.mk
 include mk/grade.mk
+include mk/grade_revb.mk
 include mk/histogram.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
@@ -300,10 +301,12 @@ unit-picture: $(README_DEF) scripts/unit_picture.py
 	cp $(MRE_BUILD)/readme/mre_units.png $(README_STEM)_units.png
 
 # Pin positions of both revisions of release 1.1, each compared with its
-# release 1.0 layout, and of the 1 GHz grade, compared with the base
-# revision's release 1.1 layout, generated into the integration notes' pin
-# page from the final DEFs
-pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def grade-final scripts/pin_list.py
+# release 1.0 layout, of the 1 GHz grade, compared with the base revision's
+# release 1.1 layout, and of the grade's revision B, compared with revision
+# B's release 1.1 layout, generated into the integration notes' pin page
+# from the final DEFs
+pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def grade-final grade-revb \
+  scripts/pin_list.py
 	$(PYTHON) scripts/pin_list.py --earlier "release 1.0" \
 	  --revision "Base revision" build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v \
 	    build/mre/final/mre.def build/mre/final/mre.v \
@@ -311,4 +314,6 @@ pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/f
 	    build/mre_revb/final/mre.def build/mre_revb/final/mre.v \
 	  --revision "1 GHz grade" build/mre_1g/final/mre.def build/mre_1g/final/mre.v \
 	    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "base revision 1.1" \
-	  --unchanged "1 GHz grade" --out doc/pins.rst
+	  --revision "Revision B of the 1 GHz grade" build/mre_1g_revb/final/mre.def build/mre_1g_revb/final/mre.v \
+    build/mre_revb_eco2/final/mre.def build/mre_revb_eco2/final/mre.v "revision B 1.1" \
+  --unchanged "1 GHz grade" --unchanged "Revision B of the 1 GHz grade" --out doc/pins.rst

@@ -1,7 +1,7 @@
 # What CI runs on every landing
 CI_OUT = build/ci
 
-.PHONY: ci ci-signoff ci-signoff-grade ci-model
+.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-model
 
 ci-signoff:
 	rm -rf $(CI_OUT)/signoff
@@ -12,10 +12,15 @@ ci-signoff-grade:
 	rm -rf $(CI_OUT)/signoff_1g
 	signoff run signoff/mre_1g.toml --only lock,design,bench --out $(CI_OUT)/signoff_1g
 
+# Revision B of the grade: its lock and design checks
+ci-signoff-grade-revb:
+	rm -rf $(CI_OUT)/signoff_1g_revb
+	signoff run signoff/mre_1g_revb.toml --only lock,design --out $(CI_OUT)/signoff_1g_revb
+
 ci-model:
 	$(PYTHON) -m pytest -q model tests
 
-ci: ci-signoff ci-signoff-grade ci-model
+ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-model
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equivalence

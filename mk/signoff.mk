@@ -1,8 +1,9 @@
-# Sign-off of mre and of revision B, release 1.1, and of the 1 GHz grade, release 1.2
+# Sign-off of mre and of revision B, release 1.1, of the 1 GHz grade, release
+# 1.2, and of the grade's revision B, release 1.3
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/mre.toml
-SIGNOFF_CONFIGS = signoff/mre.toml signoff/mre_revb.toml signoff/mre_1g.toml
+SIGNOFF_CONFIGS = signoff/mre.toml signoff/mre_revb.toml signoff/mre_1g.toml signoff/mre_1g_revb.toml
 SIGNOFF_CORES = 8
 
 .PHONY: signoff release-bars signoff-quick signoff-early
@@ -11,7 +12,8 @@ SIGNOFF_CORES = 8
 # The ECO starts from both revisions' 1.0 layouts, which it builds first
 # (final for the base, eco for revision B), and then writes release 1.1's
 # layouts and hand-off views. The grade is laid out from its own synthesis
-# and gets its views too. Each configuration runs alone, since one run
+# and gets its views too, and revision B's ECO then runs on the grade's
+# layout and writes its own views. Each configuration runs alone, since one run
 # takes most of the machine. Our own checks run even when sign-off or
 # another check fails, and any failure fails the target. The release bars
 # follow once everything has passed. The sign-off runs
@@ -19,7 +21,7 @@ SIGNOFF_CORES = 8
 # start them.
 SIGNOFF_STATUS = build/signoff/make.status
 
-signoff: eco2 eco2-views grade
+signoff: eco2 eco2-views grade grade-revb grade-revb-views
 	mkdir -p $(dir $(SIGNOFF_STATUS))
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -27,6 +29,7 @@ signoff: eco2 eco2-views grade
 	done; \
 	echo $$status > $(SIGNOFF_STATUS)
 	$(MAKE) -k --no-print-directory checks eco-checks eco2-checks eco2-equiv grade-checks grade-equivalence \
+	  grade-revb-checks grade-revb-equivalence \
 	  || echo 1 > $(SIGNOFF_STATUS)
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then \
 	  echo "make signoff: a sign-off run or an own check failed, so the release bars were not run"; exit 1; \

@@ -24,6 +24,8 @@ PIN_SIDES = [
     ("rel_*", "north"), ("apb_*", "north"), ("clk", "north"), ("rst_n", "north"),
     ("scan_*", "south"),
 ]
+# Floorplan revision B moves egress link 3 to the south edge, under quadrant 3.
+PIN_SIDES_REVB = [("eg3_", "south")] + PIN_SIDES
 
 
 class InputError(Exception):
@@ -192,7 +194,7 @@ def check_utilization(report, floorplan, sizes, blocks, outline):
         report.check("outline", abs(ratio - 1.4) < 0.01, f"core {right - left:.2f} x {top - bottom:.2f} um, height/width {ratio:.3f}")
 
 
-def check_pins(report, design):
+def check_pins(report, design, revision_b=False):
     west, bottom, east, top = design["die"]
     sides = {}
     wrong, no_side, layers = [], [], []
@@ -205,7 +207,7 @@ def check_pins(report, design):
         distances = {"west": pin["x"] - west, "east": east - pin["x"], "south": pin["y"] - bottom, "north": top - pin["y"]}
         side = min(distances, key=distances.get)
         sides[name] = side
-        wanted = next((want for pattern, want in PIN_SIDES if fnmatch.fnmatch(name, pattern) or fnmatch.fnmatch(name, pattern + "*")), None)
+        wanted = next((want for pattern, want in (PIN_SIDES_REVB if revision_b else PIN_SIDES) if fnmatch.fnmatch(name, pattern) or fnmatch.fnmatch(name, pattern + "*")), None)
         if wanted is None:
             no_side.append(name)
         elif wanted != side:
@@ -218,9 +220,13 @@ def check_pins(report, design):
         offset = abs(design["pins"]["clk"]["x"] - (west + east) / 2)
         report.check("clock pin", offset < 0.02 * (east - west), f"{offset:.2f} um from the middle of the north edge")
     egress3 = [p["y"] for n, p in design["pins"].items() if n.startswith("eg3_") and p["y"] is not None]
-    if egress3:
+    if egress3 and not revision_b:
         report.check("egress 3 pins", max(egress3) < bottom + 0.25 * (top - bottom),
                      f"up to {max(egress3):.1f} um, in the south quarter of the east edge")
+    egress3 = [p["x"] for n, p in design["pins"].items() if n.startswith("eg3_") and p["x"] is not None]
+    if egress3 and revision_b:
+        report.check("egress 3 pins", min(egress3) > east - 0.25 * (east - west),
+                     f"from {min(egress3):.1f} um, in the east quarter of the south edge")
 
 
 def check_layers(report, design, config):
@@ -272,6 +278,7 @@ def main():
     parser.add_argument("--chains", help="scan chain description")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--halo", type=float, default=2.0, help="macro keep-out in um")
+    parser.add_argument("--revision-b", action="store_true", help="pin sides of floorplan revision B")
     args = parser.parse_args()
 
     # Exit 1 when a check fails and 2 when an input can't be read
@@ -281,7 +288,7 @@ def main():
         design = read_def(args.def_file)
         check_macros(report, design, sizes, blocks, args.halo)
         check_rows(report, design)
-        check_pins(report, design)
+        check_pins(report, design, args.revision_b)
         if args.floorplan_def:
             outline = json.loads(read_text(args.outline, "outline")) if args.outline else None
             check_utilization(report, read_def(args.floorplan_def), sizes, blocks, outline)

@@ -38,3 +38,37 @@ def test_unreadable_chains_fail(tmp_path):
     broken.write_text("{")
     result = run("--def", TURNED, "--chains", str(broken))
     assert result.returncode == 2
+
+
+def pin_case(tmp_path, x, y):
+    """The macro case with its macros upright and one egress 3 pin at (x, y)."""
+    with open(TURNED) as source:
+        text = source.read().replace(" W ;", " N ;")
+    pins = ("PINS 1 ;\n    - eg3_credit[0] + NET eg3_credit[0] + DIRECTION INPUT + USE SIGNAL\n"
+            f"      + PORT\n        + LAYER M5 ( -12 -42 ) ( 12 42 )\n        + FIXED ( {x} {y} ) N ;\nEND PINS\n")
+    case = tmp_path / "pin.def"
+    case.write_text(text.replace("COMPONENTS 14 ;", pins + "COMPONENTS 14 ;"))
+    return str(case)
+
+
+def test_revision_b_takes_link_3_on_the_south_edge(tmp_path):
+    result = run("--revision-b", "--def", pin_case(tmp_path, 150000, 42))
+    assert result.returncode == 0, result.stdout
+
+
+def test_revision_b_fails_on_link_3_on_the_east_edge(tmp_path):
+    result = run("--revision-b", "--def", pin_case(tmp_path, 158178, 20000))
+    assert result.returncode == 1
+    assert "FAIL  pin sides: eg3_credit[0] east" in result.stdout
+
+
+def test_revision_b_fails_on_link_3_west_on_the_south_edge(tmp_path):
+    result = run("--revision-b", "--def", pin_case(tmp_path, 20000, 42))
+    assert result.returncode == 1
+    assert "FAIL  egress 3 pins" in result.stdout
+
+
+def test_base_fails_on_link_3_on_the_south_edge(tmp_path):
+    result = run("--def", pin_case(tmp_path, 150000, 42))
+    assert result.returncode == 1
+    assert "FAIL  pin sides: eg3_credit[0] south" in result.stdout
