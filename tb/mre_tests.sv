@@ -28,7 +28,10 @@ package mre_tests_pkg;
         "workload":    test_workload();
         "random":      test_random();
         "order":       test_order();
-        "credits":     test_credits();
+        "credits": begin
+          test_credits();
+          test_rotation();
+        end
         "ecc":         test_ecc();
         "lag":         test_lag();
         "apb": begin
@@ -36,6 +39,7 @@ package mre_tests_pkg;
           test_status();
         end
         "status":      test_status();
+        "rotation":    test_rotation();
         "reset_core":  test_reset_core();
         "reset_apb":   test_reset_apb();
         "reset_min":   test_reset_min();
@@ -572,6 +576,144 @@ package mre_tests_pkg;
       wait_drain();
       check_drops();
       sb.drop_ok_mask = '0;
+    endtask
+
+    // Round robin of the links
+    bit rotation_watch;
+    int rotation_ports[4][$];
+
+    // Ports of the copies on each link while rotation_watch is high
+    task rotation_monitor();
+      logic [3:0] valid;
+      logic [39:0] word;
+      forever begin
+        @(posedge vif.clk_pre);
+        if (!rotation_watch) continue;
+        valid = eg_valid();
+        for (int q = 0; q < 4; q++)
+          if (valid[q] === 1'b1) begin
+            word = eg_word(q);
+            rotation_ports[q].push_back(int'(word[35:32]));
+          end
+      end
+    endtask
+
+    function bit owed_all(bit [63:0] ports, int count);
+      for (int p = 0; p < 64; p++)
+        if (ports[p] && owed[p] != count) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit rotation_seen(int count);
+      for (int q = 0; q < 4; q++)
+        if (rotation_ports[q].size() < count) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // The port served after last, among the ports with copies left
+    function int rotation_next(int last, int left[16]);
+      for (int step = 1; step <= 16; step++)
+        if (left[(last + step) % 16] > 0) return (last + step) % 16;
+      return -1;
+    endfunction
+
+    // One eligibility pattern on all four links. Each port of the pattern uses up its 8
+    // credits and then queues further copies, and all its credits come back at the same
+    // edges. The ports then become eligible in the same cycle and stay eligible until their
+    // queues are empty, because a credit returns in every cycle until the partner owes none.
+    task rotation_pattern(bit [15:0] mask, int domain, int lone_domain, int queued);
+      bit [63:0] members;
+      int ingress, left[16], expected, waited, port, prev, next;
+      members = {4{mask}};
+      ingress = mask[7] ? 8 : 7;
+      for (int p = 0; p < 64; p++)
+        if (members[p]) credit_percent[p] = 0;
+
+      // Port 8 is pruned as the ingress of the pattern of every port, so there it takes its
+      // copies from a flood of its own
+      for (int i = 0; i < 8 + queued; i++) begin
+        send_flood(rng_below(4), domain, ingress, rng32());
+        if (mask[ingress]) send_flood(rng_below(4), lone_domain, 7, rng32());
+      end
+      wait_released();
+      waited = 0;
+      while (!owed_all(members, 8)) begin
+        @(posedge vif.clk_pre);
+        if (++waited > 4000)
+          bench_fail($sformatf("pattern %04h: ports did not use up their 8 credits", mask));
+      end
+      wait_cycles(16);
+
+      // Credits back to every port of the pattern at once
+      for (int q = 0; q < 4; q++) rotation_ports[q].delete();
+      rotation_watch = 1'b1;
+      for (int p = 0; p < 64; p++)
+        if (members[p]) credit_percent[p] = 100;
+      expected = queued * $countones(mask);
+      waited = 0;
+      while (!rotation_seen(expected)) begin
+        @(posedge vif.clk_pre);
+        if (++waited > 2000)
+          bench_fail($sformatf("pattern %04h: queued copies did not leave after their credits returned", mask));
+      end
+      wait_cycles(16);
+      rotation_watch = 1'b0;
+
+      // The first copy may come from any port of the pattern, then the round robin fixes the rest
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < 16; i++) left[i] = mask[i] ? queued : 0;
+        prev = -1;
+        for (int j = 0; j < rotation_ports[q].size(); j++) begin
+          port = rotation_ports[q][j];
+          if (left[port] == 0)
+            bench_fail($sformatf("pattern %04h: link %0d sent copy %0d to port %0d, which had none queued",
+                                 mask, q, j, port));
+          if (prev >= 0) begin
+            next = rotation_next(prev, left);
+            if (port != next)
+              bench_fail($sformatf("pattern %04h: link %0d sent copy %0d to port %0d after port %0d, where the round robin gives port %0d",
+                                   mask, q, j, port, prev, next));
+          end
+          left[port]--;
+          prev = port;
+        end
+        if (rotation_ports[q].size() != expected)
+          bench_fail($sformatf("pattern %04h: link %0d sent %0d copies, not the %0d queued", mask, q,
+                               rotation_ports[q].size(), expected));
+      end
+
+      waited = 0;
+      while (!owed_all(members, 0)) begin
+        @(posedge vif.clk_pre);
+        if (++waited > 2000) bench_fail($sformatf("pattern %04h: credits were not returned", mask));
+      end
+      wait_drain();
+      wait_cycles(16);
+    endtask
+
+    // Every port, each port with port 15 and with port 0, and port 15 alone, in every quadrant
+    task test_rotation();
+      bit [15:0] patterns[$];
+      int first, lone;
+      first = 200;
+      lone = 199;
+      patterns.push_back(16'hFFFF);
+      for (int c = 0; c < 15; c++) patterns.push_back(16'h8000 | (16'h1 << c));
+      patterns.push_back(16'h8000);
+      for (int c = 1; c < 15; c++) patterns.push_back(16'h0001 | (16'h1 << c));
+      load_plain();
+      write_isolation(7, '1);
+      write_isolation(8, '1);
+      write_flood(lone, 64'b1 << 8);
+      foreach (patterns[i]) write_flood(first + i, {4{patterns[i]}});
+      wait_cycles(16);
+
+      rotation_watch = 1'b0;
+      fork
+        rotation_monitor();
+      join_none
+      foreach (patterns[i]) rotation_pattern(patterns[i], first + i, lone, patterns[i] == 16'hFFFF ? 3 : 4);
+      $display("NOTE round robin held in %0d patterns on every link", patterns.size());
     endtask
 
     // SEC-DED
