@@ -73,3 +73,28 @@ mre_1g,setup_slack_ns,0.077258
 mre_1g,synth_cells,34905
 mre_1g,timed_endpoints,48302
 mre_1g,wire_length_um,374074
+mre_1g-revb,bench_copy_rate,2.0001
+mre_1g-revb,bench_copy_rate_random,2.0003
+mre_1g-revb,bench_first_copy_latency,9
+mre_1g-revb,bench_idle_end_ns,82927.5
+mre_1g-revb,bench_idle_start_ns,79927.5
+mre_1g-revb,bench_load_end_ns,23672.5
+mre_1g-revb,bench_load_start_ns,18554.5
+mre_1g-revb,bench_node_rate,1
+mre_1g-revb,bench_node_rate_blocked,0.9803
+mre_1g-revb,bench_request_rate,1.0002
+mre_1g-revb,bench_request_rate_blocked,1.0002
+mre_1g-revb,cell_area_um2,7022.53
+mre_1g-revb,core_area_um2,29989.5
+mre_1g-revb,die_area_um2,31525.6
+mre_1g-revb,eco_changed_pct,0
+mre_1g-revb,excepted_endpoints,194
+mre_1g-revb,exceptions,8
+mre_1g-revb,hold_slack_ns,0.006957
+mre_1g-revb,max_delays_ns,1
+mre_1g-revb,period_ns,1
+mre_1g-revb,power_mw,86.1718
+mre_1g-revb,setup_slack_ns,0.023955
+mre_1g-revb,synth_cells,34905
+mre_1g-revb,timed_endpoints,48302
+mre_1g-revb,wire_length_um,374006
