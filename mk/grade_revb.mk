@@ -76,3 +76,12 @@ grade-revb-equivalence: grade-revb
 	       cp -r $(GRADE_BUILD)/synth/hints $(GRADE_REVB_EQUIV_INPUTS)/synth/hints; }
 	$(MAKE) --no-print-directory -f tools/tools.mk $(GRADE_REVB_CHECKS)/equiv/pass \
 	  MRE_BUILD=$(GRADE_REVB_EQUIV_INPUTS) EQUIV_DIR=$(GRADE_REVB_CHECKS)/equiv RTL_FILES="$(RTL_FILES)"
+
+# The level's routed picture for the run records, from its final DEF
+.PHONY: grade-revb-picture
+grade-revb-picture: grade-revb
+	mkdir -p $(GRADE_REVB_CHECKS)/picture
+	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(GRADE_REVB_FINAL)/mre.def MRE_PICTURE_STEM=$(GRADE_REVB_CHECKS)/picture/mre \
+	  MRE_PICTURE_ROUTED=1 MRE_PICTURE_PIXELS=420 $(PICTURE) flow/picture.tcl > $(GRADE_REVB_CHECKS)/picture/picture.log 2>&1 \
+	  || { tail -20 $(GRADE_REVB_CHECKS)/picture/picture.log; exit 1; }
+	cp $(GRADE_REVB_CHECKS)/picture/mre_routing.png runs/mre_1g_revb_layout.png
