@@ -139,6 +139,8 @@ mended short chain                                        core cycles that the l
 buffers, written by the test        ``.tcl``              repeater (with the rule of one repeater it failed)
 ``pin_list_cut.def`` with a moved   ``pin_list.py``       A pin moved against the earlier DEF under ``--unchanged``
 pin, written by the test
+The macro case with a link 3 pin    ``check_floorplan``   Under ``--revision-b``, link 3 on the east edge and on the west
+on an edge, written by the test     ``.py``               part of the south edge; without it, link 3 on the south edge
 A missing SPEF, constraints with no ``slack_histogram``   The histogram can't time or classify the design
 clock, an unknown unit              ``.tcl``
 ``mre_tables.sv`` with the clear     ``status_meet.py``    The clear winning over a drop of its own cycle, planted by the
@@ -165,3 +167,23 @@ Script                      What it measures                                    
 =========================== ==================================================================== ===============================================
 
 ``make eco-checks`` compares revision B's 1.1 layout with the base's, for revision B's own bounds, and ``make eco2-equiv`` proves each ECO netlist equal to the RTL, with the new flops given their synthesized names (``scripts/eco_names.py``). The ECO's finish step runs the same clock script on its own layout, with the leaves that the apply step loaded (``--leaf-nets``), and the stage fails when a clock pin moves by more than 1 ps or a new clock pin is not on a leaf of the start. Until release 1.1 the stage had a copy of its own (``eco/eco2_clocks.py``), which judged the same things and was removed. The tests in ``tests/test_eco_checks.py`` give each script bad inputs: a removal the patch does not list and a listed one not made, a new clock pin on a leaf of another gate or above the leaves, the new flops split over two chains, a start flop lost from its chain, a new flop without scan, and a register missing from the netlist that ``eco_names.py`` renames.
+
+Revision B of the 1 GHz grade
+-----------------------------
+
+``make grade-revb-checks`` runs on ``mre_1g-revb``'s final layout (``build/mre_1g_revb/final/``) the checks of ``make grade-checks``, with the level's functional constraints and the grade's chain description, since the ECO leaves the chains alone. The floorplan check runs with ``--revision-b``, which wants link 3 on the south edge in its east quarter. Against the grade's release 1.2 layout it adds the checks of revision B's ECO (Umangite-MRE specification, Revision B of the 1 GHz grade):
+
+=========================== ==================================================================== ===============================================
+Script                      What it measures                                                     Limit
+=========================== ==================================================================== ===============================================
+``scripts/eco_pins.py``     Link 3's pins on the south edge, every other pin against the grade,  Every budget as in revision B, no other pin
+                            and revision B's budgets in the level's constraints                  moved
+``scripts/eco_changes.py``  Placed cells added, moved, resized and removed against the grade     At most 3% changed, none removed
+``scripts/eco_clocks.py``   Clock cells, clock wiring and the arrival at every clock pin, at SS  No clock cell or clock wire changed, every pin
+                            and FF                                                               within 1 ps
+``scripts/pin_list.py``     All 532 pins, layer and box, and the die, against ``mre-revb``'s     No change (``make grade-revb-pins``)
+                            release 1.1 DEF
+=========================== ==================================================================== ===============================================
+
+``make grade-revb-equivalence`` proves the ECO netlist equal to the RTL, with the grade's synthesis and its hints beside it. In Run 27 the pin comparison was seen to fail on the grade's own DEF, whose link 3 is on the east edge.
+

@@ -117,3 +117,28 @@ The plan was reviewed twice, apart from its writing, by working concrete cases t
      - medium
      - The released levels are held by their release bars, which allow nothing open, and by their DEFs rebuilding byte for byte, in the same run as the grade's release.
      - ``make signoff`` from a clean checkout: ``--release`` of ``mre`` and ``mre-revb``, and the start checksums of the ECO (the release run)
+   * - H1
+     - The plan for revision B of the 1 GHz grade took its slacks from an early revision B layout. From the released one, at 1,000 ps the request inputs keep about +3 ps and link 3's credits miss by about 21 ps, and the grade's own layout could be worse.
+     - high
+     - Both paths were treated as failing until the grade's layout was timed with revision B's constraints before any change, at SS and FF, with the worst path of each group read through.
+     - ``scripts/budgets.tcl`` on the grade's release 1.2 layout and on the ECO's (Run 27): request inputs +70.2 ps both times, credits +9.7 and +15.9 ps at SS, +24.0 ps in sign-off
+   * - H2
+     - The ECO's repair step may only add or size buffers, and SLVT is not loaded in the settings that the released builds read, so none of the plan's levers for the credit path could run.
+     - high
+     - A sizing stage for named path cells: threshold-voltage swaps and sizes in the same footprint, and swaps of equivalent input pins, with every slack held at SS and FF. SLVT only in the level's own settings.
+     - ``eco/revb_size.tcl``: the trial of Run 27 (three LVT swaps, +11.1 ps at SS in the flow's timer; a refused footprint and a refused pin swap). The release list is empty, since no path fails.
+   * - H3
+     - A frozen table copied from ``mre-revb`` fails on the moved pins, and without ``pins`` nothing held link 3 to ``mre-revb``'s positions.
+     - high
+     - The frozen table keeps ports, clock tree, logic, outline and placement. An own check compares all 532 pins, layer and box, with ``mre-revb``'s release 1.1 DEF.
+     - ``make grade-revb-pins`` (seen to fail on the grade's own DEF, Run 27), ``tests/test_pin_list.py``; sign-off ``frozen``
+   * - H4
+     - The release bars allow nothing open, and the plan expected a miss of about 21 ps before repair.
+     - medium
+     - After three well-founded attempts a miss would stay pending with its best figure, and the level would be marked not signed off while the other three pass their bars.
+     - Not needed: no path failed (Run 27), and the release run judged all four levels at their release bars
+   * - H5
+     - The ECO scripts read ``flow/flow.sdc``, with ``mre``'s 2,222 ps ``scan_en`` bound, where the grade has 2,000 ps.
+     - low
+     - The scripts read the level's own layout constraints (``MRE_FLOW_SDC`` of the level's settings).
+     - ``mre-revb``'s DEF rebuilt byte for byte with the shared scripts (``1fdc2ee5...``, Run 27 and the release run)

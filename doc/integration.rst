@@ -87,7 +87,7 @@ Release 1.1 adds four sticky flags to ``STATUS``, one for each quadrant's droppe
 The 1 GHz grade
 ---------------
 
-The 1 GHz grade, ``mre_1g``, is the same block laid out anew for a 1 ns core clock, for the chip's faster grade. It takes the base revision's place: it has the same outline, the same 532 signal pins at the same layer, edge and position, and the same supply straps on M8 and M9, so the top's floorplan, pin plan and power plan stay as they are. ``make grade-pins`` compares every pin and the die with the base revision's release 1.1 DEF and fails on any change. Revision B has no 1 GHz layout.
+The 1 GHz grade, ``mre_1g``, is the same block laid out anew for a 1 ns core clock, for the chip's faster grade. It takes the base revision's place: it has the same outline, the same 532 signal pins at the same layer, edge and position, and the same supply straps on M8 and M9, so the top's floorplan, pin plan and power plan stay as they are. ``make grade-pins`` compares every pin and the die with the base revision's release 1.1 DEF and fails on any change. Revision B of the grade is described in the next section.
 
 ==================== =========================================================== ===========================================================
 Item                 Same as the base revision                                   Different
@@ -104,6 +104,28 @@ Threshold voltage    RVT and LVT, no SLVT                                       
 ==================== =========================================================== ===========================================================
 
 ``make grade-views`` writes the grade's views to ``build/mre_1g/views/``, with the files of the table below, except that the functional constraints are ``mre_1g_func.sdc``. The timing models' cell is named ``mre`` in both grades, so a top reads the views of one grade at a time.
+
+Revision B of the 1 GHz grade
+-----------------------------
+
+``mre_1g-revb`` is revision B's I/O ECO on the grade's released layout, so a 1 GHz chip can take revision B's floorplan too. It has revision B's pins: every one of the 532 signal pins sits at the layer, edge and box that it has in ``mre-revb``'s release 1.1 DEF, with link 3 on the south edge, and ``make grade-revb-checks`` fails on any difference. One revision B slot on the chip therefore takes either grade, with the same outline and supply straps as every other level.
+
+==================== =========================================================== ===========================================================
+Item                 Same as                                                     Different
+==================== =========================================================== ===========================================================
+Function             Release 1.1's RTL, as in every level
+Outline and pins     ``mre-revb`` 1.1: link 3 on the south edge, every other pin
+                     where the base has it
+Port budgets         ``mre-revb``: request inputs 590 ps, link 3 555 ps, the     ``clk`` is 1 ns, so each path inside has 111 ps less
+                     rest as the base, from the mean clock arrival
+Clock tree           The grade's, unchanged: no clock cell and no clock wire     Clock arrivals within 0.2 ps of the grade's (Run 27)
+                     changed
+Cells                The grade's 45,866 placed cells, none changed               The 57 nets of link 3 routed to their new pins
+Timing models        The same files, modes and corners                           Written from this level's layout and constraints
+                                                                                 (``mre_1g_revb_func.sdc``)
+==================== =========================================================== ===========================================================
+
+``make grade-revb-views`` writes the level's views to ``build/mre_1g_revb/views/``, with the files of the table below and the functional constraints ``mre_1g_revb_func.sdc``. As in every level, the timing models' cell is named ``mre``, so a top reads one level's views at a time.
 
 Hand-off views
 --------------

@@ -31,6 +31,7 @@ Item                             Name
 ================================ =====================================================================
 Level and top module             ``mre``, configuration ``signoff/mre.toml``
 Revision B, the I/O ECO          ``signoff/mre_revb.toml``, scripts and patches in ``eco/``
+1 GHz grade and its revision B   ``mre_1g`` (``signoff/mre_1g.toml``), ``mre_1g-revb`` (``signoff/mre_1g_revb.toml``)
 Core clock                       ``clk``, 1.111 ns in ``func``, 10 ns in ``shift``
 APB clock                        ``apb_clk``, 10 ns, asynchronous to ``clk``
 Resets                           ``rst_n`` (core) and ``apb_rst_n`` (APB), active low
@@ -723,7 +724,7 @@ Revision B's own bounds still hold between the two release 1.1 layouts: link 3's
 1 GHz grade
 -----------
 
-The 1 GHz grade, ``mre_1g``, is release 1.1's RTL laid out anew for a 1,000 ps core clock at SS (0.63 V, 100 C). It has ``mre``'s outline (150.66 x 209.25 um) and every pin of ``mre`` at the same layer, edge and place, so it drops into the base revision's slot on the chip. Revision B is not laid out at 1 GHz. The targets of the Targets table hold at the grade's period, with the same 35 ps setup and 8 ps hold uncertainty and 5% OCV. The port budgets stay in picoseconds, since the time outside the block does not shrink with its clock, so each leaves 111 ps less inside: 1,000 - 500 - 35 = 465 ps on the request bus.
+The 1 GHz grade, ``mre_1g``, is release 1.1's RTL laid out anew for a 1,000 ps core clock at SS (0.63 V, 100 C). It has ``mre``'s outline (150.66 x 209.25 um) and every pin of ``mre`` at the same layer, edge and place, so it drops into the base revision's slot on the chip. Its revision B has a section of its own below. The targets of the Targets table hold at the grade's period, with the same 35 ps setup and 8 ps hold uncertainty and 5% OCV. The port budgets stay in picoseconds, since the time outside the block does not shrink with its clock, so each leaves 111 ps less inside: 1,000 - 500 - 35 = 465 ps on the request bus.
 
 What the grade keeps and changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -827,3 +828,70 @@ SLVT and LVT shares                  SLVT <= 35%       0% and 14.4%             
 ==================================== ================= ========================== ==========================
 
 The macro powers of the grade's IR analysis are the scaled ones above, and ``mre``'s are those of 900 MHz. The clock transition of ``mre`` is from its clock report on Run 15, whose tree the ECO left as it was.
+
+Revision B of the 1 GHz grade
+-----------------------------
+
+``mre_1g-revb`` is revision B's top-level I/O ECO applied to the grade's signed-off release 1.2 layout, under the rules of ``mre-revb``. Link 3 (``eg3_valid``, ``eg3_data``, ``eg3_credit``) moves to the south edge with 555 ps budgets, and the request inputs get 590 ps. Every pin ends at the layer, edge and box that it has in ``mre-revb``'s release 1.1 DEF, so one revision B slot on the chip takes either grade. The clock tree is frozen: no clock buffer or clock gate is added, removed, resized or moved, and the clock wiring stays as it is. At most 3% of the grade's placed cells may be added, moved or resized, none may be removed, the latency stays at 9 cycles, and the ECO netlist must be equivalent to the unchanged RTL.
+
+================== ====================================================================================================
+Item               In ``mre_1g-revb``
+================== ====================================================================================================
+Start              The grade's release 1.2 final DEF (SHA-256 ``d57fe383...``), rebuilt byte for byte by the grade's
+                   flow
+Constraints        ``eco/constraints/mre_1g_revb_func.sdc``: the grade's functional constraints with revision B's
+                   budgets on the request bus (590 ps) and on link 3 (555 ps), and the grade's 1,000 ps bounds. Shift
+                   mode is ``mre``'s.
+Flow settings      ``flow/mre_1g_revb.mk``, which includes the grade's. The released levels read ``flow/config.mk``
+                   and ``flow/mre_1g.mk``, which the ECO leaves alone.
+Scripts            ``eco/revb_*.tcl``, one set for both revisions B, with the level's start, settings and constraints
+                   as inputs (``mk/eco.mk``)
+================== ====================================================================================================
+
+Timing before the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan took its estimates from ``mre-revb``'s figures at 1,111 ps (Budgets): about +3 ps on the request bus and -21 ps on link 3's credits at 1,000 ps. Both were treated as failing until the grade was measured. In Run 27, OpenROAD's timer (``scripts/budgets.tcl``) timed the grade's release 1.2 layout with revision B's constraints before any change, and then the ECO's final layout, each on its final DEF and SPEF.
+
+===================================== ================= ================= =================
+Paths, worst slack                    Grade, link 3     ECO, link 3       ECO, link 3
+                                      east, SS          south, SS         south, FF
+===================================== ================= ================= =================
+Request inputs, setup                 +70.2 ps          +70.2 ps          +225.4 ps
+Request inputs, hold                  +45.8 ps          +45.8 ps          +17.1 ps
+Link 3 credits, setup                 +9.7 ps           +15.9 ps          +223.5 ps
+Link 3 credits, hold                  +95.1 ps          +95.0 ps          +29.3 ps
+Link 3 outputs, setup                 +152.1 ps         +154.1 ps         +282.9 ps
+===================================== ================= ================= =================
+
+The grade's layout does better than ``mre-revb``'s scaled figures. Its request path is the input buffer, two hold buffers, an AO21 and a NAND2, and a hold buffer into ``u_req_in.ready_q``. Its worst credit path runs from ``eg3_credit[8]`` through two hold buffers (BUFx4), the input buffer and two OR5 gates into the enable of ``clockgate$_207``, whose clock arrives 125.9 ps before the reference register's (both with OCV). On the south edge the credit pin lies closer to its buffers, and the path gains 6.2 ps at the pin and the first hold buffer. Sign-off extracts the layout itself and reads the credit path at +24.0 ps, which is the block's worst setup slack (Figures).
+
+Closure levers
+~~~~~~~~~~~~~~
+
+The ECO's stages are: move the pins, route their nets, size the named path cells, route the nets of any pin swaps, repair with data buffers, route the repair's nets, and finish. Every stage routes with the clock nets held as special nets and splices the new wiring back, as in ``mre-revb``.
+
+The sizing stage (``eco/revb_size.tcl``) reads a list of named cells (``eco/mre_1g_revb_size.tsv``). A ``size`` line gives a cell another threshold voltage or drive in the same footprint, with every pin in the same place, so the cell counts as resized and keeps its wiring. A ``swap`` line exchanges two inputs of a cell whose outputs have the same truth table either way, so that a late signal can enter the faster pin. The stage refuses a clock cell, another footprint and inputs that are not equivalent, and it fails if a slack at SS or FF, hold at FF among them, ends below zero. SLVT may be enabled in ``flow/mre_1g_revb.mk`` only, up to 35% of cells with its leakage counted in idle power.
+
+No path needed a lever, so the list is empty and the stage passes the design on unchanged. The buffer repair found nothing to mend either. In a trial on Run 27's routed design, LVT for the credit path's two hold buffers and its input buffer raised the flow's worst setup slack at SS from +7.9 to +19.0 ps with hold at FF unchanged at +10.0 ps. Swapping inputs A and E of the last OR5 made the credit path slower (-1.8 ps), and the stage refused it, as it refused a BUFx4 in place of a BUFx2.
+
+Figures
+~~~~~~~
+
+The ECO changed no cell: 0 of the grade's 45,866 placed cells were added, moved, resized or removed, and the 57 nets of link 3 were the only ones routed again. Every clock net keeps its wiring, and the largest clock arrival change is 0.155 ps at SS. The figures below are from Run 27's layout, the slacks from sign-off.
+
+==================================== ================= ==========================
+Figure                               Limit             ``mre_1g-revb``, 1,000 ps
+==================================== ================= ==========================
+Setup slack, SS (link 3's credits)   >= 0              +24.0 ps
+Hold slack, FF                       >= 0              +7.0 ps
+Cells added, moved, resized          <= 3%             0 of 45,866
+Clock arrival change, SS             <= 1 ps           0.155 ps
+Idle power against full load         <= 15%            8.49%
+SLVT share                           <= 35%            0%
+==================================== ================= ==========================
+
+The worst hold path at FF runs from ``scan_in[3]`` into ``u_lag.designated[398]`` in functional mode, where the port's zero minimum delay counts from the reference register that the constraints pick near the mean clock arrival. The ECO's clock changes of a few tenths of a picosecond can change that pick, and the path reads 0.9 ps less than in the grade.
+
+The flow's own timer reads the credit path's clock-gating check about 21 ps more pessimistically than sign-off does (+2.7 ps in the ECO's final timing report against +15.9 ps from OpenROAD's timer on the same SPEF and +24.0 ps in sign-off), so the flow's figures are not the ones released.
+
