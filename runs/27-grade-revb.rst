@@ -87,7 +87,7 @@ Checks
 
 The floorplan check passed with ``--revision-b``, which takes link 3 on the south edge in its east quarter. The pin comparison was seen to fail on the grade's own DEF, whose link 3 is on the east edge (57 changes against revision B 1.1).
 
-A first run of the checks failed ``eco_clocks`` with a missing DEF, because the equivalence target was started beside it and its make ran the ECO's final stage again. The checks were run again alone.
+A first run of the checks failed ``eco_clocks`` with a missing DEF, because the equivalence target was started beside it and its make ran the ECO's final stage again. The checks were run again alone. Later a picture was made with the thread count overridden on the command line, which changed the command in the stamps, so make ran the grade's stages and the ECO again at 4 threads. Both final DEFs came out the same (``d57fe383...`` and ``3d850f39...``).
 
 Sign-off
 --------
