@@ -85,3 +85,5 @@ What was not run
 ----------------
 
 The sizing stage ran with an empty list, so its edits exist only in Run 27's trial. No flat timing with a top was run, so the thin hold margin at FF (+7.0 ps) is judged for the block alone.
+
+CI (``bash .ci/run`` in a fresh clone with an empty HOME, which now also runs the lock and design checks of ``mre_1g-revb``) passed on commit 2cc2130 in 19.0 minutes, pinned to 4 cores while this run went on, and on commit 3a46950, which holds this record, in 10.6 minutes.
