@@ -69,6 +69,10 @@ def main():
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--mk", required=True, help="make include to write")
     parser.add_argument("--json", required=True, help="figures to write")
+    parser.add_argument("--core", type=float, nargs=2, default=FROZEN_CORE, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen core in um (default: mre's)")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization, a fraction")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help="core height over width")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
@@ -98,11 +102,12 @@ def main():
         cell_area += sizes[master] * count
         scan_area += area * count
 
-    # Cells counted with scan flops in place of plain ones, and macros, at 52%
-    core_area = (scan_area + macro_area) / UTILIZATION
-    derived_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH * 10)
-    derived_height = snap(derived_width * ASPECT, ROW_HEIGHT)
-    width, height = FROZEN_CORE
+    # Cells counted with scan flops in place of plain ones, and macros, at the
+    # starting utilization
+    core_area = (scan_area + macro_area) / args.utilization
+    derived_width = snap(math.sqrt(core_area / args.aspect), SITE_WIDTH * 10)
+    derived_height = snap(derived_width * args.aspect, ROW_HEIGHT)
+    width, height = args.core
     die = (0.0, 0.0, width + 2 * MARGIN, height + 2 * MARGIN)
     core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
 
@@ -113,7 +118,7 @@ def main():
         "scan_flops": flops,
         "macro_count": macros,
         "macro_area_um2": round(macro_area, 3),
-        "utilization_target": UTILIZATION,
+        "utilization_target": args.utilization,
         "derived_core_um": [round(derived_width, 3), round(derived_height, 3)],
         "core_width_um": round(width, 3),
         "core_height_um": round(height, 3),
@@ -131,7 +136,7 @@ def main():
         out.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
     print(f"cells {cell_area:.1f} um2, with {flops} scan flops {scan_area:.1f} um2, "
           f"{macros} macros {macro_area:.1f} um2, core {width:.3f} x {height:.3f} um "
-          f"({figures['utilization_pct']}%), frozen; this netlist at 52% would give "
+          f"({figures['utilization_pct']}%), frozen; this netlist at {100 * args.utilization:g}% would give "
           f"{derived_width:.3f} x {derived_height:.3f} um")
 
 
