@@ -12,6 +12,8 @@ import sys
 MACRO_ORIENTATIONS = {"N", "FN", "S", "FS"}
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 2.0
+ASPECT_TARGET = 1.4
+ASPECT_TOLERANCE = 0.01
 MIN_ROW_UM = 14.0
 SIGNAL_TOP_LAYER = 7
 PIN_LAYERS = {"M4", "M5"}
@@ -176,7 +178,13 @@ def check_rows(report, design):
     report.check("row lengths", not short, ", ".join(short[:5]) or f"every row at least {MIN_ROW_UM:g} um")
 
 
-def check_utilization(report, floorplan, sizes, blocks, outline):
+def check_die(report, design, limit):
+    west, south, east, north = design["die"]
+    area = (east - west) * (north - south)
+    report.check("die area", area <= limit + 1e-6, f"{east - west:.2f} x {north - south:.2f} um, {area:.0f} um2 (at most {limit:g})")
+
+
+def check_utilization(report, floorplan, sizes, blocks, outline, target, tolerance, aspect, aspect_tolerance):
     left, bottom, right, top = core_of(floorplan)
     core = (right - left) * (top - bottom)
     total = 0.0
@@ -187,11 +195,11 @@ def check_utilization(report, floorplan, sizes, blocks, outline):
         width, height = sizes[master]
         total += width * height
     percent = 100 * total / core
-    report.check("utilization at the floorplan", abs(percent - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"{percent:.1f}% of {core:.0f} um2 (target {UTILIZATION_TARGET:g} +- {UTILIZATION_TOLERANCE:g})")
+    report.check("utilization at the floorplan", abs(percent - target) <= tolerance,
+                 f"{percent:.1f}% of {core:.0f} um2 (target {target:g} +- {tolerance:g})")
     if outline:
         ratio = (top - bottom) / (right - left)
-        report.check("outline", abs(ratio - 1.4) < 0.01, f"core {right - left:.2f} x {top - bottom:.2f} um, height/width {ratio:.3f}")
+        report.check("outline", abs(ratio - aspect) < aspect_tolerance, f"core {right - left:.2f} x {top - bottom:.2f} um, height/width {ratio:.3f}")
 
 
 def check_pins(report, design, revision_b=False):
@@ -279,6 +287,14 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--halo", type=float, default=2.0, help="macro keep-out in um")
     parser.add_argument("--revision-b", action="store_true", help="pin sides of floorplan revision B")
+
+    # Figures of the level, mre's by default
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_TARGET, metavar="PCT",
+                        help="starting utilization of the floorplan in percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE, metavar="PCT")
+    parser.add_argument("--aspect", type=float, default=ASPECT_TARGET, metavar="RATIO", help="core height over width")
+    parser.add_argument("--aspect-tolerance", type=float, default=ASPECT_TOLERANCE, metavar="RATIO")
+    parser.add_argument("--max-die-area", type=float, metavar="UM2", help="largest die the level may take")
     args = parser.parse_args()
 
     # Exit 1 when a check fails and 2 when an input can't be read
@@ -288,10 +304,13 @@ def main():
         design = read_def(args.def_file)
         check_macros(report, design, sizes, blocks, args.halo)
         check_rows(report, design)
+        if args.max_die_area is not None:
+            check_die(report, design, args.max_die_area)
         check_pins(report, design, args.revision_b)
         if args.floorplan_def:
             outline = json.loads(read_text(args.outline, "outline")) if args.outline else None
-            check_utilization(report, read_def(args.floorplan_def), sizes, blocks, outline)
+            check_utilization(report, read_def(args.floorplan_def), sizes, blocks, outline, args.utilization,
+                              args.utilization_tolerance, args.aspect, args.aspect_tolerance)
         if args.config:
             check_layers(report, design, args.config)
         if args.chains:
