@@ -106,3 +106,41 @@ def test_unchanged_revision_fails_on_a_moved_pin(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "Every pin, its layer and its place, and the die, are as in release 1.1 of mre's final DEF." in \
         out.read_text().splitlines()
+
+
+def test_same_order_revision(tmp_path):
+    with open(CUT) as source:
+        text = source.read()
+    whole = text.replace("PINS 4 ;", "PINS 5 ;").replace(
+        "    - req_data[1] + NET req_data[1] + DIRECTION INPUT + USE SIGNAL ;\n", PLACED)
+    now = tmp_path / "now.def"
+    now.write_text(whole)
+    # Spread along the edge: the same order, another place
+    spread = tmp_path / "spread.def"
+    spread.write_text(whole.replace("+ FIXED ( 42 90804 ) N ;", "+ FIXED ( 42 99804 ) N ;"))
+    # req_data[1] below req_data[0]: the order along the west edge changes
+    swapped = tmp_path / "swapped.def"
+    swapped.write_text(whole.replace("+ FIXED ( 42 90804 ) N ;", "+ FIXED ( 42 80804 ) N ;"))
+    # eg3_valid on the east edge in place of the south
+    turned = tmp_path / "turned.def"
+    turned.write_text(whole.replace("+ LAYER M5 ( -12 -42 ) ( 12 42 )\n        + FIXED ( 150156 42 ) N ;",
+                                    "+ LAYER M4 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 150618 42000 ) N ;"))
+    out = tmp_path / "pins.rst"
+
+    def compact(layout):
+        return subprocess.run([sys.executable, SCRIPT, "--revision", "Compact", str(layout), NETLIST, str(now), NETLIST,
+                               "base revision 1.1", "--same-order", "Compact", "--out", str(out)],
+                              capture_output=True, text=True)
+
+    result = compact(spread)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Every pin keeps the edge, the layer and the place in the order along its edge that it has in base " \
+        "revision 1.1's final DEF, spread over this level's own die." in out.read_text().splitlines()
+    out.unlink()
+    result = compact(swapped)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "the order along the west edge differs" in result.stderr
+    assert not out.exists()
+    result = compact(turned)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "``eg3_valid`` moved to east on M4" in result.stderr
