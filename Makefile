@@ -3,7 +3,9 @@
 # Levels
 # mre is the release 1.0 layout, which the ECOs of later releases patch.
 # mre_1g is the 1 GHz grade, laid out anew from the present RTL on mre's
-# outline and pins: make grade-TARGET runs TARGET for it.
+# outline and pins: make grade-TARGET runs TARGET for it. mre_compact is the
+# compact derivative, the present RTL's synthesis laid out anew on 80% of
+# mre's area: make compact-TARGET runs TARGET for it.
 LEVEL ?= mre
 ifeq ($(LEVEL),mre_1g)
 DESIGN_JSON = design_1g.json
@@ -15,6 +17,17 @@ LEVEL_CONFIG = signoff/mre_1g.toml
 # Files of mre's flow that the grade's own include
 LEVEL_INPUTS = flow/config.mk flow/flow.sdc
 LEVEL_CTS_INPUTS = flow/post_cts_1g.tcl flow/macro_offsets.tcl flow/macro_offsets_1g.tsv
+else ifeq ($(LEVEL),mre_compact)
+DESIGN_JSON = design_compact.json
+MRE_BUILD := $(CURDIR)/build/mre_compact
+FLOW_CONFIG = flow/mre_compact.mk
+FLOW_SDC = flow/flow.sdc
+FUNC_SDC = constraints/mre_func.sdc
+LEVEL_CONFIG = signoff/mre_compact.toml
+LEVEL_INPUTS = flow/config.mk flow/compact_pins.tcl flow/compact_floorplan.tcl flow/compact_pdn.tcl
+LEVEL_CTS_INPUTS =
+OUTLINE_OPTIONS := $(shell sed -n 's/^export MRE_OUTLINE_OPTIONS = //p' $(FLOW_CONFIG))
+CHECK_FLOORPLAN_OPTIONS = --utilization 65 --aspect 1.3 --max-die-area 25221
 else
 DESIGN_JSON ?= design.json
 MRE_BUILD := $(CURDIR)/build/mre
@@ -38,6 +51,7 @@ include mk/eco2_checks.mk
 include mk/signoff.mk
 include mk/grade.mk
 include mk/grade_revb.mk
+include mk/compact.mk
 include mk/histogram.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base
@@ -97,20 +111,24 @@ $(BASE_NETLIST): $(BASE_NETLIST_KEPT) release/1.0/SHA256SUMS
 
 ifeq ($(LEVEL),mre_1g)
 LAYOUT_NETLIST = $(NETLIST)
+else ifeq ($(LEVEL),mre_compact)
+LAYOUT_NETLIST = $(CURDIR)/build/mre/synth/mre.v
+$(LAYOUT_NETLIST): FORCE
+	$(MAKE) --no-print-directory LEVEL=mre synth
 else
 LAYOUT_NETLIST = $(BASE_NETLIST)
 endif
 
 # Floorplan: outline, pins, scan flops, macros, taps, grid, root clock gates
-FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) flow/outline.py flow/pins.tcl \
-  flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(LEVEL_INPUTS)
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) flow/outline.py flow/pins.tcl flow/pin_procs.tcl \
+  flow/macro_procs.tcl flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(LEVEL_INPUTS)
 $(STAMPS)/floorplan.sha: FORCE | $(LAYOUT_NETLIST)
 	$(call stamp,$(LAYOUT_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	mkdir -p $(MRE_BUILD)/floorplan
 	$(PYTHON) flow/outline.py $(LAYOUT_NETLIST) --platform $(PLATFORM_DIR) \
-	  --mk $(MRE_BUILD)/floorplan/outline.mk --json $(MRE_BUILD)/floorplan/outline.json
+	  --mk $(MRE_BUILD)/floorplan/outline.mk --json $(MRE_BUILD)/floorplan/outline.json $(OUTLINE_OPTIONS)
 	$(ORFS) do-yosys
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
@@ -238,7 +256,8 @@ ci-flow: $(PLACE_DB)
 	@faults=$$(grep -v '^#' $(LAYOUT_LOG_FAULTS) | grep -v '^$$' | grep -Ehf - $(addprefix $(LOGS)/,$(STAGE_LOGS)) | sort | uniq -c); \
 	  if [ -n "$$faults" ]; then echo "$$faults"; echo "ci-flow: faults in the logs"; exit 1; fi
 	$(PYTHON) scripts/check_floorplan.py --def $(MRE_BUILD)/place/mre.def --floorplan-def $(MRE_BUILD)/floorplan/mre.def \
-	  --outline $(MRE_BUILD)/floorplan/outline.json --config flow/config.mk --chains $(MRE_BUILD)/scan/chains.json
+	  --outline $(MRE_BUILD)/floorplan/outline.json --config flow/config.mk --chains $(MRE_BUILD)/scan/chains.json \
+	  $(CHECK_FLOORPLAN_OPTIONS)
 	@echo "ci-flow: passed"
 
 # Early sign-off on the placed DEF
@@ -271,7 +290,8 @@ $(MRE_BUILD)/place/mre.v $(MRE_BUILD)/place/mre.def: | $(PLACE_DB)
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(MRE_BUILD)/place/mre.def --floorplan-def $(MRE_BUILD)/floorplan/mre.def \
-	  --outline $(MRE_BUILD)/floorplan/outline.json --config flow/config.mk --chains $(MRE_BUILD)/scan/chains.json
+	  --outline $(MRE_BUILD)/floorplan/outline.json --config flow/config.mk --chains $(MRE_BUILD)/scan/chains.json \
+	  $(CHECK_FLOORPLAN_OPTIONS)
 
 # The check must fail on a macro turned R90 and on a file it can't read.
 test-check-floorplan:

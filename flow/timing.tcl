@@ -3,10 +3,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(MRE_MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(MRE_SPEF)
+
+# The SDC helper picks the register nearest the mean clock arrival as each
+# port's reference when the SDC is read. Read before the parasitics, it
+# picked one 13 ps late on mre_1g-revb, so a level that sets MRE_SPEF_FIRST
+# reads the parasitics first, as sign-off does.
+if { [info exists ::env(MRE_SPEF_FIRST)] && $::env(MRE_SPEF_FIRST) } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $::env(MRE_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MRE_MODE_SDC)
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(MRE_MODE_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $::env(MRE_SPEF)
+}
 set_propagated_clock [all_clocks]
 
 set report $::env(MRE_TIMING_REPORT)

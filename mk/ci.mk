@@ -1,7 +1,7 @@
 # What CI runs on every landing
 CI_OUT = build/ci
 
-.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-model
+.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-model
 
 ci-signoff:
 	rm -rf $(CI_OUT)/signoff
@@ -17,13 +17,20 @@ ci-signoff-grade-revb:
 	rm -rf $(CI_OUT)/signoff_1g_revb
 	signoff run signoff/mre_1g_revb.toml --only lock,design --out $(CI_OUT)/signoff_1g_revb
 
+# The compact derivative: its lock and design checks
+ci-signoff-compact:
+	rm -rf $(CI_OUT)/signoff_compact
+	signoff run signoff/mre_compact.toml --only lock,design --out $(CI_OUT)/signoff_compact
+
 ci-model:
 	$(PYTHON) -m pytest -q model tests
 
-ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-model
+ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-model
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equivalence
 	$(MAKE) grade-ci-flow
 	$(MAKE) grade-early
 	$(MAKE) grade-equivalence
+	$(MAKE) compact-ci-flow
+	$(MAKE) compact-early

@@ -1,50 +1,74 @@
 # Sign-off of mre and of revision B, release 1.1, of the 1 GHz grade, release
-# 1.2, and of the grade's revision B, release 1.3
+# 1.2, of the grade's revision B, release 1.3, and of the compact derivative,
+# release 1.4
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/mre.toml
-SIGNOFF_CONFIGS = signoff/mre.toml signoff/mre_revb.toml signoff/mre_1g.toml signoff/mre_1g_revb.toml
+SIGNOFF_CONFIGS = signoff/mre.toml signoff/mre_revb.toml signoff/mre_1g.toml signoff/mre_1g_revb.toml \
+  signoff/mre_compact.toml
 SIGNOFF_CORES = 8
 
-.PHONY: signoff release-bars signoff-quick signoff-early
+.PHONY: signoff release-bars signoff-quick signoff-early signoff-lane-1 signoff-lane-2 release-lane-1 release-lane-2
 
 # Whole sign-off
 # The ECO starts from both revisions' 1.0 layouts, which it builds first
 # (final for the base, eco for revision B), and then writes release 1.1's
 # layouts and hand-off views. The grade is laid out from its own synthesis
 # and gets its views too, and revision B's ECO then runs on the grade's
-# layout and writes its own views. Each configuration runs alone, since one run
-# takes most of the machine. Our own checks run even when sign-off or
-# another check fails, and any failure fails the target. The release bars
-# follow once everything has passed. The sign-off runs
-# keep $(MAKE) off their line, so that make -n prints them and does not
-# start them.
+# layout and writes its own views. The derivative is laid out from mre's
+# synthesis and gets its views. Five whole runs one after another would take
+# about five hours, so they go in two lanes side by side, each run at 6
+# threads, and our own checks follow the shorter lane. Each check runs even
+# when sign-off or another check fails, and any failure fails the target.
+# The release bars follow, in the same two lanes, once everything has
+# passed. The sign-off runs keep $(MAKE) off their line, so that make -n
+# prints them and does not start them.
 SIGNOFF_STATUS = build/signoff/make.status
+SIGNOFF_LANE_CORES = 6
+SIGNOFF_LANE_1 = signoff/mre.toml signoff/mre_1g.toml signoff/mre_compact.toml
+SIGNOFF_LANE_2 = signoff/mre_revb.toml signoff/mre_1g_revb.toml
+OWN_CHECKS = checks eco-checks eco2-checks eco2-equiv grade-checks grade-equivalence grade-revb-checks \
+  grade-revb-equivalence compact-checks compact-equivalence
 
-signoff: eco2 eco2-views grade grade-revb grade-revb-views
+signoff: eco2 eco2-views grade grade-revb grade-revb-views compact
 	mkdir -p $(dir $(SIGNOFF_STATUS))
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) || status=1; \
-	done; \
-	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) -k --no-print-directory checks eco-checks eco2-checks eco2-equiv grade-checks grade-equivalence \
-	  grade-revb-checks grade-revb-equivalence \
-	  || echo 1 > $(SIGNOFF_STATUS)
+	rm -f build/signoff/lane-*.status
+	$(MAKE) -j 2 --no-print-directory signoff-lane-1 signoff-lane-2
+	cat build/signoff/lane-1.status build/signoff/lane-2.status | sort -n | tail -1 > $(SIGNOFF_STATUS)
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then \
 	  echo "make signoff: a sign-off run or an own check failed, so the release bars were not run"; exit 1; \
 	fi
 	$(MAKE) --no-print-directory release-bars
 
+signoff-lane-1:
+	status=0; \
+	for config in $(SIGNOFF_LANE_1); do \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_LANE_CORES) || status=1; \
+	done; \
+	echo $$status > build/signoff/lane-1.status
+
+signoff-lane-2:
+	status=0; \
+	for config in $(SIGNOFF_LANE_2); do \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_LANE_CORES) || status=1; \
+	done; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1; \
+	echo $$status > build/signoff/lane-2.status
+
 # The release bars of every configuration, after a whole sign-off on the same
 # build, each with a folder of its own so that the sign-off reports stay
 release-bars:
+	rm -f build/signoff/release-*.status
+	$(MAKE) -j 2 --no-print-directory release-lane-1 release-lane-2
+	@test "$$(cat build/signoff/release-1.status build/signoff/release-2.status | sort -n | tail -1)" = 0
+
+release-lane-%:
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_LANE_$*); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) --release --out build/signoff/$$name.release || status=1; \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_LANE_CORES) --release --out build/signoff/$$name.release || status=1; \
 	done; \
-	exit $$status
+	echo $$status > build/signoff/release-$*.status
 
 # Quick groups for CI: no layout needed
 signoff-quick:

@@ -1,7 +1,7 @@
 # Sign-off of the block mre, release 1.1: the signed-off 1.0 layout with the
 # functional ECO of release 1.1. The specification's limits and the settings
 # that revision B shares are in the included file.
-include = ["signoff/mre.limits.toml", "signoff/mre.common.toml"]
+include = ["signoff/mre.limits.toml", "signoff/mre.common.toml", "signoff/mre.feeds.toml"]
 design = "design.json"
 
 # Folders of the ECO's layout, of the 1.0 layout that it starts from, and of

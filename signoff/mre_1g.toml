@@ -1,7 +1,7 @@
 # Sign-off of mre_1g, the 1 GHz grade of mre: the present RTL laid out anew on
 # mre's outline and pins. The grade's limits are its own; macro models, scan,
 # power window and feed points, structure and crossings are mre's.
-include = ["signoff/mre_1g.limits.toml", "signoff/mre.common.toml"]
+include = ["signoff/mre_1g.limits.toml", "signoff/mre.common.toml", "signoff/mre.feeds.toml"]
 design = "design_1g.json"
 
 # Layout stage that sign-off reads; -D layout=place judges the placed design

@@ -2,7 +2,7 @@
 # top-level I/O ECO of revision B on the grade's signed-off release 1.2
 # layout. Limits are the grade's; macro models, scan, power, structure and
 # crossings come from the files that every level includes.
-include = ["signoff/mre_1g.limits.toml", "signoff/mre.common.toml"]
+include = ["signoff/mre_1g.limits.toml", "signoff/mre.common.toml", "signoff/mre.feeds.toml"]
 name = "mre_1g-revb"
 design = "design_1g.json"
 

@@ -2,7 +2,7 @@
 # layout (the top-level I/O ECO on the base's routed database) with the
 # functional ECO of release 1.1. Limits, macro models, scan, power, structure
 # and crossings come from the files that the base revision includes too.
-include = ["signoff/mre.limits.toml", "signoff/mre.common.toml"]
+include = ["signoff/mre.limits.toml", "signoff/mre.common.toml", "signoff/mre.feeds.toml"]
 name = "mre-revb"
 design = "design.json"
 
