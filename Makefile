@@ -298,10 +298,14 @@ test-check-floorplan:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
 # The README's pictures of the latest layout of each level: for mre the base
-# revision's release 1.1 layout, for the grade its own final layout
+# revision's release 1.1 layout, for the grade and the derivative their own
+# final layouts
 ifeq ($(LEVEL),mre_1g)
 README_DEF = $(FINAL)/mre.def
 README_STEM = runs/mre_1g
+else ifeq ($(LEVEL),mre_compact)
+README_DEF = $(FINAL)/mre.def
+README_STEM = runs/mre_compact
 else
 README_DEF = $(CURDIR)/build/mre_eco2/final/mre.def
 README_STEM = runs/mre
@@ -322,11 +326,12 @@ unit-picture: $(README_DEF) scripts/unit_picture.py
 
 # Pin positions of both revisions of release 1.1, each compared with its
 # release 1.0 layout, of the 1 GHz grade, compared with the base revision's
-# release 1.1 layout, and of the grade's revision B, compared with revision
-# B's release 1.1 layout, generated into the integration notes' pin page
-# from the final DEFs
+# release 1.1 layout, of the grade's revision B, compared with revision B's
+# release 1.1 layout, and of the compact derivative, whose pins keep the base
+# revision's edges and order on its own die, generated into the integration
+# notes' pin page from the final DEFs
 pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/final/mre.def grade-final grade-revb \
-  scripts/pin_list.py
+  compact-final scripts/pin_list.py
 	$(PYTHON) scripts/pin_list.py --earlier "release 1.0" \
 	  --revision "Base revision" build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v \
 	    build/mre/final/mre.def build/mre/final/mre.v \
@@ -336,4 +341,7 @@ pin-list: $(CURDIR)/build/mre_eco2/final/mre.def $(CURDIR)/build/mre_revb_eco2/f
 	    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "base revision 1.1" \
 	  --revision "Revision B of the 1 GHz grade" build/mre_1g_revb/final/mre.def build/mre_1g_revb/final/mre.v \
     build/mre_revb_eco2/final/mre.def build/mre_revb_eco2/final/mre.v "revision B 1.1" \
-  --unchanged "1 GHz grade" --unchanged "Revision B of the 1 GHz grade" --out doc/pins.rst
+  --revision "Compact derivative" build/mre_compact/final/mre.def build/mre_compact/final/mre.v \
+    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "base revision 1.1" \
+  --unchanged "1 GHz grade" --unchanged "Revision B of the 1 GHz grade" --same-order "Compact derivative" \
+  --out doc/pins.rst
