@@ -8,7 +8,7 @@ SIGNOFF_CONFIGS = signoff/mre.toml signoff/mre_revb.toml signoff/mre_1g.toml sig
   signoff/mre_compact.toml
 SIGNOFF_CORES = 8
 
-.PHONY: signoff release-bars signoff-quick signoff-early signoff-lane-1 signoff-lane-2 release-lane-1 release-lane-2
+.PHONY: signoff release-bars signoff-quick signoff-early signoff-lane-1 signoff-lane-2
 
 # Whole sign-off
 # The ECO starts from both revisions' 1.0 layouts, which it builds first
@@ -62,6 +62,7 @@ release-bars:
 	$(MAKE) -j 2 --no-print-directory release-lane-1 release-lane-2
 	@test "$$(cat build/signoff/release-1.status build/signoff/release-2.status | sort -n | tail -1)" = 0
 
+# A pattern rule, so its targets stay off .PHONY, where make would skip it.
 release-lane-%:
 	status=0; \
 	for config in $(SIGNOFF_LANE_$*); do \
