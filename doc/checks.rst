@@ -187,3 +187,10 @@ Script                      What it measures                                    
 
 ``make grade-revb-equivalence`` proves the ECO netlist equal to the RTL, with the grade's synthesis and its hints beside it. In Run 27 the pin comparison was seen to fail on the grade's own DEF, whose link 3 is on the east edge.
 
+
+Compact derivative
+------------------
+
+``make compact-checks`` runs on ``mre_compact``'s final layout (``build/mre_compact/final/``) the checks of ``make grade-checks``: the four-state reset check on the RTL and the final netlist, the SLVT share, the instance count, scan shift through all eight chains, idle power at 1,111 ps with the SS libraries and the layout's SPEF, the clock report and the macro clock slack at SS and FF, the floorplan check and the pin check. Two of them take the level's own figures. ``scripts/check_floorplan.py`` runs with ``--utilization 65 --aspect 1.3 --max-die-area 25221``, which hold the starting utilization to 65% +- 2, the core's height over width to 1.3 +- 0.01 and the die to at most 25,221 um2, besides the checks of every level. Its tests fail a compact-sized case on ``mre``'s figures, an ``mre``-sized case on the compact's and a die of 25,225 um2. ``scripts/pin_list.py --same-order`` wants every pin on the edge and layer, and in the order along the edge, that it has in the base revision's release 1.1 DEF, on the level's own die (``make compact-pins``). It was seen to fail against revision B's DEF, whose link 3 is on the south edge (Run 30), and its tests fail a swapped pair and a pin on another edge.
+
+``make compact-equivalence`` proves the final netlist equal to the RTL, with ``mre``'s synthesis and its hints beside it, since the derivative is laid out from that netlist.

@@ -142,3 +142,23 @@ The plan was reviewed twice, apart from its writing, by working concrete cases t
      - low
      - The scripts read the level's own layout constraints (``MRE_FLOW_SDC`` of the level's settings).
      - ``mre-revb``'s DEF rebuilt byte for byte with the shared scripts (``1fdc2ee5...``, Run 27 and the release run)
+   * - J1
+     - The compact derivative draws the same power in 80% of ``mre``'s area. On ``mre``'s grid that gives static IR drop of about 3.2%, and about 4% among the standard cells, whose free area falls by a factor of 1.58.
+     - high
+     - The grid is designed with the floorplan: M5 and M6 among the cells at 4.32 um (0.8 of ``mre``'s pitch), M8 at 7.2 um and M9 at 10.8 um, the straps over the macros as in ``mre`` and none added there on M5 to M7. Static IR is measured on the first layout that routes.
+     - Sign-off ``ir`` on the first routed layout (Run 30: VDD 11.97% at group record 1, whose grid met no VDD strap on M7; the M7 offset moved in Run 31) and in the release run
+   * - J2
+     - A stack of four 42 um banks with 2 um halos leaves at most 3.6 um of channel at an aspect of 1.4 and 10.2 um at 1.5.
+     - medium
+     - Columns of three banks facing each other across the resolver, the records at the ends of the walker band, a halo rule for macros that abut (4 um apart, no rows between) and bands of at least 18 um in front of pins, all derived in the specification before the first placement.
+     - The level's floorplan check (row lengths, keep-outs, orientations) and the first placement's congestion map (Run 30)
+   * - J3
+     - ``mre``'s 52% starting utilization and aspect of 1.4 cannot hold in 25,221 um2, so a floorplan check with ``mre``'s figures fails by design.
+     - low
+     - The level states its own starting utilization (65%) and aspect (1.3) with the reason, and its floorplan check uses them and a die of at most 25,221 um2.
+     - ``make compact-check-floorplan``; ``tests/test_check_floorplan.py`` fails the compact case on ``mre``'s figures and ``mre``'s case on the compact's
+   * - J4
+     - The plan gave ``mre``'s placed share as 56.3% of the core, which is 55.8% (56.3% is sign-off's count).
+     - low
+     - The plan's table gives both figures.
+     - No run needed

@@ -127,6 +127,42 @@ Timing models        The same files, modes and corners                          
 
 ``make grade-revb-views`` writes the level's views to ``build/mre_1g_revb/views/``, with the files of the table below and the functional constraints ``mre_1g_revb_func.sdc``. As in every level, the timing models' cell is named ``mre``, so a top reads one level's views at a time.
 
+The compact derivative
+----------------------
+
+``mre_compact`` is the block for the cost-reduced derivative of the chip, laid out anew in 80% of ``mre``'s area from the same RTL. It has the same function, clocks, resets, port budgets, scan and timing modes as the base revision, and its 532 signal pins are on the same edges and layers, in the same groups and order. Their positions differ, because the die is smaller, and the top must place the block and plan its supply with the figures below. ``make compact-pins`` fails if an edge, a layer or the order along an edge differs from the base revision's release 1.1 DEF. Every position is in the pin page (Umangite-MRE pin positions, Compact derivative).
+
+==================== ============================================= ============================================================
+Item                 Same as the base revision                     Different
+==================== ============================================= ============================================================
+Function             Release 1.1's RTL
+Outline                                                            139.32 x 180.90 um (25,203 um2) in place of 150.66 x 209.25 um
+Pins                 Edges, layers, groups and bus order           Positions along each edge (pin page). Requests at y 68.75 to
+                                                                   88.57 and policer updates at y 3.28 to 19.02 on the west
+                                                                   edge, ``clk`` at x 69.66, the middle of the north edge
+Port budgets         The base revision's, from the mean clock
+                     arrival
+Supply pins          ``VDD`` and ``VSS`` straps on M8 and M9,      M8 pairs every 7.2 um and M9 pairs every 10.8 um
+                     VSS at 6.16 um and VDD at 9.76 um from the
+                     die's lower-left corner
+Timing models        The same files, modes and corners             Written from this level's layout
+==================== ============================================= ============================================================
+
+The M8 straps run east to west and repeat every 7.2 um up the die, the M9 straps run north to south and repeat every 10.8 um across it, twice as dense as the base revision's, because the same power is drawn from a smaller area (Umangite-MRE specification, Power grid of the derivative). The block's IR figures assume 12 pads of the same 16 um array at a 43.2 um pitch, in three columns and four rows:
+
+===== ======================== ================================
+Rail  M9 strap x (um)          Pad rows, centre y (um)
+===== ======================== ================================
+VDD   31.36, 117.76            25.2 and 111.6
+VDD   74.56                    68.4 and 154.8
+VSS   70.96                    25.2 and 111.6
+VSS   27.76, 114.16            68.4 and 154.8
+===== ======================== ================================
+
+Each pad meets its strap at its row's y and 6 um to either side. A chip whose bumps land elsewhere on the block needs the drop analysed again on its own points. In Run 31 the block's static drop was 2.73% (19.1 mV) on VDD at flood bank 0 and 1.98% (13.9 mV) on VSS at flood bank 1, within the 3% of the block's share.
+
+``make compact-views`` writes the level's views to ``build/mre_compact/views/``, with the files of the table below and the base revision's constraints. The abstract has this level's outline. As in every level, the timing models' cell is named ``mre``, so a top reads one level's views at a time.
+
 Hand-off views
 --------------
 

@@ -895,3 +895,139 @@ The worst hold path at FF runs from ``scan_in[3]`` into ``u_lag.designated[398]`
 
 The flow's own timer reads the credit path's clock-gating check about 21 ps more pessimistically than sign-off does (+2.7 ps in the ECO's final timing report against +15.9 ps from OpenROAD's timer on the same SPEF and +24.0 ps in sign-off), so the flow's figures are not the ones released.
 
+
+Compact derivative
+------------------
+
+``mre_compact`` is ``mre`` laid out anew for a cost-reduced derivative of the chip, whose slot gives the engine 80% of ``mre``'s area: a die of at most 25,221 um2 against 31,526 um2. It is the present RTL's synthesis at 1,111 ps, the netlist that ``mre``'s sign-off reads (``build/mre/synth/mre.v``), with ``mre``'s modes, clocks, port budgets, macros, scan and targets. Its pins keep ``mre``'s edges, groups, bus order and layers. Only the outline, the floorplan inside it, the pin positions along the edges and the power grid change. The flow is ``mre``'s, with the level's settings in ``flow/mre_compact.mk`` and its own floorplan, pin and grid scripts (``flow/compact_floorplan.tcl``, ``flow/compact_pins.tcl``, ``flow/compact_pdn.tcl``). Releases 1.0 to 1.3 do not read them.
+
+Outline
+~~~~~~~
+
+The slot fixes the area, so the derivative can't keep ``mre``'s 52% starting utilization, which would need (5,875.5 + 9,660.3) / 0.52 = 29,877 um2 of core, more than the whole die. The core is instead the largest that the die allows with ``mre``'s margins of 2.16 um. Its aspect follows from the columns below: the node memory, 166.6 um tall with 2 um halos, needs 170.6 um of core height, and the columns need about 135 um of width, since every band in front of macro pins must be at least 18 um wide (14 um of rows, the shortest that gets taps, and two halos). At ``mre``'s aspect of 1.4 the core would be 130.1 um wide, and the bands 5 um narrower than they must be. At 1.25 it would be 137.7 x 173.1 um, which leaves the node strip 2.5 um. So the core stands at about 1.3. ``flow/outline.py`` writes it for the level from ``--core 135.0 176.58``.
+
+================================== ==========================================================================
+Quantity                           Value
+================================== ==========================================================================
+Standard cells, scan flops counted 5,893.5 um2 (8,780 flops, the present synthesis)
+Macros                             9,660.3 um2 (14)
+Core width                         250 x 0.54 = 135.00 um
+Core height                        654 rows, 176.58 um, the most whose die stays within 25,221 um2
+Core                               135.00 x 176.58 um = 23,838 um2, height over width 1.308
+Die                                core and 2.16 um on each side, 139.32 x 180.90 um = 25,203 um2
+Starting utilization               (5,893.5 + 9,660.3) / 23,838 = 65.3%
+================================== ==========================================================================
+
+The level's floorplan check holds it to its own figures: a starting utilization of 65% +- 2 (65.7% at the floorplan, where the taps and the root gates are counted), an aspect of 1.3 +- 0.01 and a die of at most 25,221 um2 (``make compact-check-floorplan``). With ``mre``'s figures the same check fails, as its tests show.
+
+Macros
+~~~~~~
+
+Four 42 um banks make 168 um, and 176 um with their halos, so neither of ``mre``'s four-bank columns fits the core's 176.58 um with a channel left. The columns therefore hold three banks each and face each other across the resolver, as in ``mre``. Flood banks 0 to 2 stand against the west edge, mirrored so that their pins face east, with the request channel between banks 1 and 2 and the policer band under bank 2. The east column holds the two group bitmaps, the isolation file and flood bank 3, all facing west. The isolation file stands level with the mouth of the request channel. The group records are narrower than the bitmaps and face east into the walker band, record 0 at its north end and record 1 at its south end, so that the band is whole across the middle, where the root clock gates stand at the die centre. The node strip and the queue files follow as in ``mre``. The table is read from Run 31's final DEF, with DEF orientation ``FN`` for the flow's ``MY``.
+
+========================================== ====================== ====== =========== ====== ====== ====== =========
+Instance                                   Macro                  Orient x from (um) y from x to   y to   Pins face
+========================================== ====================== ====== =========== ====== ====== ====== =========
+``u_resolver.g_flood[0].u_bank.u_macro``   ``fakeram_256x64``     FN     2.16        136.08 18.88  178.08 east
+``u_resolver.g_flood[1].u_bank.u_macro``   ``fakeram_256x64``     FN     2.16        90.72  18.88  132.72 east
+``u_resolver.g_flood[2].u_bank.u_macro``   ``fakeram_256x64``     FN     2.16        23.76  18.88  65.76  east
+``u_resolver.g_group[0].u_bitmap.u_macro`` ``fakeram_256x64``     N      40.39       136.08 57.11  178.08 west
+``u_resolver.g_group[1].u_bitmap.u_macro`` ``fakeram_256x64``     N      40.39       90.72  57.11  132.72 west
+``u_resolver.u_isolation.u_macro``         ``fakeregfile_64x64``  N      40.39       58.32  48.75  86.32  west
+``u_resolver.g_flood[3].u_bank.u_macro``   ``fakeram_256x64``     N      40.39       10.80  57.11  52.80  west
+``u_resolver.g_group[0].u_record.u_macro`` ``fakeram7_256x32``    FN     61.07       136.08 69.43  178.08 east
+``u_resolver.g_group[1].u_record.u_macro`` ``fakeram7_256x32``    FN     61.07       2.16   69.43  44.16  east
+``u_walker.u_nodes.u_macro``               ``fakeram7_2048x39``   N      87.97       8.64   108.30 175.24 west
+``g_quad[0].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     112.27      140.40 120.63 174.00 east
+``g_quad[1].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     112.27      97.20  120.63 130.80 east
+``g_quad[2].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     112.27      51.84  120.63 85.44  east
+``g_quad[3].u_quadrant.u_queues.u_macro``  ``fakeregfile_128x64`` FN     112.27      8.64   120.63 42.24  east
+========================================== ====================== ====== =========== ====== ====== ====== =========
+
+Every macro keeps ``mre``'s halo of 2 um. Two macros that abut, in a column or back to back, stand 4 um or more apart, so that each keeps its own halo and the gap between them is a routing channel with no rows. A macro against the core's edge lets its halo lie outside the core. Where a macro's pins face logic, the band in front of them is at least 18 um wide. A macro whose pins would have to reach M4 tracks moves up by up to seven rows (Run 04), so a macro against the core's top starts 1.89 um lower, and the gaps in the DEF are up to that much wider than planned.
+
+Bands and channels
+~~~~~~~~~~~~~~~~~~
+
+The widths are the level's settings in ``flow/mre_compact.mk``, halos included. The areas are the standard cells of each unit whose centre lies in the band, as ``scripts/unit_areas.py`` attributes them on Run 31's final DEF (by name, or else by connection, as in the unit pictures), in um2.
+
+================================= ==================== ======================================================================
+Band                              Width or height (um) Units, cell area (um2)
+================================= ==================== ======================================================================
+Request channel, west column      26 (24.96 in the DEF request input 137, LAG tables 107
+                                  between banks 2, 1)
+Policer band, under flood bank 2  18 (21.76 to bank 2) storm, APB and top 146, request input 71
+Resolver band                     21.5 (17.51 of rows) LAG tables 959, resolver 355, tables 228, storm, APB and top 166,
+                                                       request input 97, walker 72, clock tree and other 108
+East column, between its macros   routing, 4           resolver 128, walker 50, quadrant 3 42 (under flood bank 3)
+Walker band, beside the records   18.5 (14.54 of rows) release 1,026, walker 668, expander 186, quadrant 3 148, resolver 123,
+                                                       clock tree and other 152
+Node strip                        routing, 4 to queues quadrant 3 58, release 21 (under and over the node memory)
+Quadrant band                     16.51 (14.51 of rows copy router 578, each quadrant about 317, expander 92, clock tree and
+                                  east of the queues)  other 96
+================================= ==================== ======================================================================
+
+In all, 7,002 um2 of cells lie in about 11,000 um2 of rows, 65% of the core outside the macros and halos, against about 42% in ``mre``. The resolver band is the densest. It carries the flood and bitmap banks' data from both columns, the LAG tables and the table engine, and it is where global routing is tightest (117% of what detailed routing can fill, at (29.6, 115.1) um, in Run 31).
+
+Pin sides
+~~~~~~~~~
+
+The pins keep ``mre``'s edges, layers, groups and bus order, and ``make compact-pins`` (``scripts/pin_list.py --same-order``) fails on any change of edge, layer or order against the base revision's release 1.1 DEF. The west stretches follow the west column's channels. The east stretches are ``mre``'s plan scaled to the core's height, and the north ones sit over their bands. Spans are between the first and last pin centres, from Run 31's final DEF, in um.
+
+====================================== ============================================================
+Ports                                  Edge and span
+====================================== ============================================================
+``req_*`` (98)                         west, y 68.75 to 88.57, at the request channel
+``pol_*`` (67)                         west, y 3.28 to 19.02, at the policer band
+``eg0_*`` (57)                         east, y 141.08 to 161.72
+``eg1_*`` (57)                         east, y 99.04 to 119.68
+``eg2_*`` (57)                         east, y 54.49 to 75.13
+``eg3_*`` (57)                         east, y 4.86 to 25.50
+``clk``, ``rst_n``                     north, x 69.66 (the middle) and 71.68
+``apb_clk``, ``apb_rst_n``, ``apb_p*`` north, x 19.64 to 39.56, over the resolver band
+``rel_*`` (33)                         north, x 73.88 to 89.44, over the walker band
+``scan_in[k]``, ``scan_out[k]``        south, one pair in each eighth of the width, x 10.09 to 129.23
+``scan_en``                            south, x 69.66
+====================================== ============================================================
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block draws the same power in 80% of the area, so its average current density is 1.25 times ``mre``'s, and among the standard cells, whose free area falls from about 16,700 to 10,600 um2, about 1.58 times. Release 1.1 reads 2.53% of static drop on VDD, so ``mre``'s grid would give about 3.2% on average and about 4% among the cells. The drop along the rails between two straps goes with the current density times the square of the strap pitch, so M5 and M6 among the cells close to 4.32 um, 0.8 of ``mre``'s 5.4 um (1.58 x 0.8 x 0.8 = 1.01). M8 closes to 7.2 um, the least that its 1.6 um pairs allow, and M9 to 10.8 um, half of ``mre``'s. Over the macros the straps stay as in ``mre``, since a macro's power per area does not change, and M5 to M7 gain no strap there, because they carry the only signals across the macros. M7 keeps ``mre``'s 10.8 um pitch for the same reason.
+
+===== ========== ========== ================= ===========================================
+Layer ``mre``    Derivative Over the macros   Reason
+===== ========== ========== ================= ===========================================
+M5    5.4 um     4.32 um    macro grids, 5.4  rail drop, current density x pitch squared
+M6    5.4 um     4.32 um    macro grids, 5.4  as M5
+M7    10.8 um    10.8 um    the same straps   signals cross the macros on M5 to M7
+M8    10.8 um    7.2 um     the same straps   current into the M7 straps
+M9    21.6 um    10.8 um    the same straps   spreading from fewer pads
+===== ========== ========== ================= ===========================================
+
+The group records are 8.36 um wide, less than the M7 pitch, and their default macro grid meets the core grid only through M7. At ``mre``'s M7 offset no VDD strap crossed them, and in Run 30 record 1 read 11.97% of static drop on VDD and record 0 8.4%, with every other point within 2.8%. The derivative's M7 straps start 5.34 um further east (offset 7.34 um), which puts a VDD and a VSS strap over both records and changes no strap count. The register files keep their own grid.
+
+The feed points take ``mre``'s assumed bump array, 16 um pads at a 43.2 um pitch with VDD and VSS in a checkerboard, cut to the smaller die: three columns on every fourth pair of M9 straps, the middle one 3.1 um east of the die's centre, and four rows from 25.2 um. That is 12 pads against ``mre``'s 20, six for each rail, each met at three points across its width (``signoff/mre_compact.toml``).
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers, which sign-off's SDC procedure ``at_mean_arrival`` finds by picking the register nearest it when the constraints are read. The flow's final timing reports read the constraints before the parasitics, and the procedure then picked its register on unloaded clock nets. On ``mre_1g-revb`` that register's clock came 13.2 ps late on the real wiring, which is the whole difference between the flow's timer and OpenROAD's on the same SPEF (Run 29). The derivative's final reports read the parasitics first (``MRE_SPEF_FIRST`` in ``flow/mre_compact.mk``), as sign-off does. The stages before the final one read the constraints on the parasitics of their own stage.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first floorplan was kept. It routed with no violation and met timing, so no second floorplan and no ECO on the routed database were needed, and the macro clock pins needed no planned offsets (their smallest slack at SS is +79.0 ps of setup and +95.6 ps of hold). The figures are from Run 32's sign-off and own checks, on the final DEF ``59ccf904...``.
+
+==================================== ================= =======================================
+Figure                               Limit             ``mre_compact``, 1,111 ps
+==================================== ================= =======================================
+Die                                  <= 25,221 um2     25,203 um2
+Setup slack, SS                      >= 0              +64.1 ps
+Hold slack, FF                       >= 0              +10.4 ps
+Static IR drop, VDD and VSS          <= 3%             2.73% and 1.98%
+Idle power against full load         <= 15%            9.15%
+SLVT share                           <= 35%            0%
+Clock transition, SS                 <= 85 ps          69.5 ps
+Placed instances                     about 48,000      49,684
+==================================== ================= =======================================
