@@ -1,7 +1,48 @@
 Release notes
 =============
 
-Umangite-MRE is delivered as four levels on one outline and one set of pins. ``mre`` is the base revision at 900 MHz and ``mre_1g`` the chip's faster grade at 1 GHz. Each has a revision B (``mre-revb`` and ``mre_1g-revb``) for revision B of the top-level floorplan, which raises the request input delay to 590 ps and moves egress link 3 to the south edge with a 555 ps budget. Revision B is an I/O ECO on the routed layout of its base level. The releases are listed newest first, and every figure names the run that made it. The overview (Umangite-MRE) gathers the latest figures of every level in one table.
+Umangite-MRE is delivered as four levels on one outline and one set of pins, and a fifth on a smaller outline. ``mre`` is the base revision at 900 MHz and ``mre_1g`` the chip's faster grade at 1 GHz. Each has a revision B (``mre-revb`` and ``mre_1g-revb``) for revision B of the top-level floorplan, which raises the request input delay to 590 ps and moves egress link 3 to the south edge with a 555 ps budget. Revision B is an I/O ECO on the routed layout of its base level. ``mre_compact`` is the base revision laid out anew in 80% of its area for a cost-reduced derivative of the chip. The releases are listed newest first, and every figure names the run that made it. The overview (Umangite-MRE) gathers the latest figures of every level in one table.
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+Release 1.4 adds ``mre_compact``, the present RTL's synthesis at 1,111 ps laid out anew on a die of 139.32 x 180.90 um (25,203 um2, within the slot's 25,221 um2), at a starting utilization of 65.3% (Umangite-MRE specification, Compact derivative). Its pins keep the base revision's edges, layers and order, its grid is denser among the cells and on M8 and M9, and its final timing reports read the parasitics before the constraints. Its configuration is ``signoff/mre_compact.toml``. ``make compact`` lays it out in ``build/mre_compact`` and writes its views, and ``make compact-checks`` and ``make compact-equivalence`` run its own checks. Run 29 traced the flow's timer against OpenROAD's, Run 30 was the first layout, whose group records read 12% of static drop on VDD, Run 31 moved the M7 straps over them and signed the level off on the working tree, and Run 32 is the release run from a clean checkout of commit 40c8eae. Its release bars first did not start, because of a fault in ``mk/signoff.mk``, and ran on the same build after commit 7816b64 mended it (Run 32).
+
+The first floorplan routed with no violation and met timing, so no second floorplan and no ECO stage on the routed database were needed. Run 32 ran the five levels' sign-off in two lanes side by side at 6 threads each, the own checks after the shorter lane, and the release bars in the same two lanes, because five whole runs one after another would have taken about five hours.
+
+Run 32's figures of ``mre_compact``, from its final DEF ``59ccf904...`` (the same as Run 31's):
+
+====================================== ================================= ================================================
+Target                                 Limit                             Measured (Run 32)
+====================================== ================================= ================================================
+Outline                                die at most 25,221 um2            139.32 x 180.90 um, 25,203 um2 (sign-off goals)
+Starting utilization, aspect           65% and 1.3, as derived           65.7% at the floorplan, 1.308 (floorplan check)
+Setup slack, SS with 5% OCV, 1,111 ps  >= 0, ``mre``'s budgets           +64.1 ps, an APB flop to ``scan_out[1]``;
+                                                                         +69.0 ps between registers (sign-off slack)
+Hold slack, SS and FF                  >= 0                              +34.9 ps SS, +10.4 ps FF (sign-off slack)
+SLVT share, idle power, IR per rail    <= 35%, <= 15%, <= 3%             0%, 9.15%, 2.73% VDD and 1.98% VSS
+Data and clock transition, fanout      160 ps, 85 ps, 32                 134.6 ps, 69.5 ps (own clock report), 32
+Clock-pin slew at TT                   60 ps                             37.1 ps (sign-off clocks)
+Latency and rates                      <= 10 cycles; 1.0, 2.0, 1.0       9; 1.0002, 2.0001, 1.0000 (sign-off bench)
+Placed instances                       about 48,000 (ceiling 96,000)     49,684 before fill, taps included; sign-off's
+                                                                         ``placed_cells`` 45,486
+Routing                                M2 to M7, no overflow, no DRC     M2 to M7, 0 DRC (sign-off ``drc``, ``routing``)
+Pins                                   ``mre``'s edges, layers, order    532 pins, as the base revision's 1.1 DEF
+                                                                         (``make compact-pins``)
+Equivalence                            final netlist equal to the RTL    proved (``make compact-equivalence``, sign-off
+                                                                         ``equiv`` and ``rtl``)
+====================================== ================================= ================================================
+
+Run 32 also rebuilt every earlier final DEF byte for byte (``c99044b9...``, ``1fdc2ee5...``, ``629462e3...``, ``bd761f54...``, ``d57fe383...``, ``3d850f39...``) and gave SIGNOFF PASS for ``mre`` (30 passed), ``mre-revb`` (30), ``mre_1g`` (29) and ``mre_1g-revb`` (30) besides ``mre_compact`` (29, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable). The macro clock pins needed no planned offsets: at SS the smallest slack at a macro is +79.0 ps of setup into quadrant 2's queue file and +95.6 ps of hold.
+
+``make compact-views`` writes the level's views to ``build/mre_compact/views/``, and the integration notes give its outline, supply straps, feed points and what differs from the base revision (Umangite-MRE integration notes, The compact derivative).
+
+Open in release 1.4:
+
+- The feed points of the derivative are 12 pads of the assumed array, cut to the smaller die, against 20 on ``mre``. Another bump map needs the drop analysed again.
+- After the global route's repair one overflow was left on M5 in the resolver band, which detailed routing cleared (Run 31). The band is the densest part of the layout, and a larger change of logic there would need a wider band.
+- The layout stages read the constraints before their own stage's parasitics settle the reference register of the port budgets, which was not traced (Run 29).
+- ``flow/compact_pdn.tcl`` repeats the macro grids of ``flow/pdn.tcl``, which the released layouts read, rather than sharing them.
 
 Release 1.3: revision B of the 1 GHz grade
 ------------------------------------------
