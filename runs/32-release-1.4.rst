@@ -77,4 +77,4 @@ The clock report puts the clock's registers between 399.5 and 447.1 ps at SS (47
 CI
 --
 
-``.ci/run`` passed on commit 40c8eae in a fresh clone with an empty ``HOME``, pinned to four cores while this run's layouts ran, in 16.7 minutes. Its lock check reads not applicable there, outside the folder that holds the locked copy.
+``.ci/run`` passed on commit 40c8eae in a fresh clone with an empty ``HOME``, pinned to four cores while this run's layouts ran, in 16.7 minutes. On the landing commit 8a67051 it passed again in 12.0 minutes at full cores. Its lock check reads not applicable there, outside the folder that holds the locked copy.
