@@ -24,7 +24,8 @@ FLOW_CONFIG = flow/mre_compact.mk
 FLOW_SDC = flow/flow.sdc
 FUNC_SDC = constraints/mre_func.sdc
 LEVEL_CONFIG = signoff/mre_compact.toml
-LEVEL_INPUTS = flow/config.mk flow/compact_pins.tcl flow/compact_floorplan.tcl flow/compact_pdn.tcl
+LEVEL_INPUTS = flow/config.mk flow/compact_pins.tcl flow/compact_floorplan.tcl flow/compact_pdn.tcl \
+  flow/compact_place.tcl flow/spares.tcl flow/spare_sites.py flow/compact_grt.tcl flow/compact_post_place.tcl
 LEVEL_CTS_INPUTS =
 OUTLINE_OPTIONS := $(shell sed -n 's/^export MRE_OUTLINE_OPTIONS = //p' $(FLOW_CONFIG))
 CHECK_FLOORPLAN_OPTIONS = --utilization 65 --aspect 1.3 --max-die-area 25221

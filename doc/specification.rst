@@ -1031,3 +1031,60 @@ SLVT share                           <= 35%            0%
 Clock transition, SS                 <= 85 ps          69.5 ps
 Placed instances                     about 48,000      49,684
 ==================================== ================= =======================================
+
+Spare cells of the derivative
+-----------------------------
+
+From release 1.5 the derivative's layout carries spare cells, so that a functional change found after the base layers are taped out can be made in metal alone. The spares are placed by the base's own cell density, with no knowledge of any change. The first such change, the credit-overflow flags of ``mre_compact-metal``, is described under Metal-only revision below.
+
+Clusters
+~~~~~~~~
+
+A cluster holds fourteen cells of the regular flavour at drive 1 or 2 and a tie cell. The masters are the kinds that control logic needs most: a pair of each two-input gate, the two complex gates that make a two-level AND-OR or OR-AND of four inputs, a three-input gate, an XOR for counters and compares, inverters, a buffer for long wires and two scan flops.
+
+=================== ===== =============================================================
+Master              Cells Use
+=================== ===== =============================================================
+``SDFHx1``          2     registers, on the ungated core clock and in the scan chains
+``INVx1``           2     inversions, repeaters
+``BUFx2``           1     long wires
+``NAND2x1``         2     two-input logic
+``NOR2x1``          2     two-input logic
+``AOI22x1``         2     AND-OR of four inputs, or a NOR2 with its inputs doubled
+``OAI22x1``         1     OR-AND of four inputs, or a NAND2 with its inputs doubled
+``NAND3x1``/``NOR3x1`` 1  alternately, from one cluster to the next
+``XOR2x2``          1     parity, compares
+``TIELOx1``         1     holds every gate input and flop data pin of the cluster low
+=================== ===== =============================================================
+
+A cluster takes 7.56 um of row in three stacked rows of about 2.7 um, the flops with the small gates in the first two and the buffer with the wider gates in the third. Gate outputs are left open and the gates are do-not-touch, so that repair leaves them alone. The flops are not do-not-touch, because the tree builder stops on such a flop. Their clock pins are on the ungated core clock ``clk``, so the tree is built and balanced with them as leaf sinks, and their scan pins join the eight chains like any other flop, with the data input tied low. A change that uses a spare flop therefore adds no clock sink and no chain element.
+
+Placement
+~~~~~~~~~
+
+Spares are made after the first global placement, ahead of the chains, by ``flow/spares.tcl`` (the placement hook of the level is ``flow/compact_place.tcl``). The stage writes the rows and the placed cells, and ``flow/spare_sites.py`` picks the cluster centres on the rows: a sample point every 1.08 um of every fourth row, weighted by the cell density of the 6.5 um window around it, 76 centres by a weighted k-means, then one more centre at the worst-served point until no point is more than 11 um from a centre, then more in any quadrant stretch of the quadrant band that holds fewer than five. The stage then puts each cluster's cells on the free sites nearest its centre, found by query of the rows, the taps and the placement blockages (macro halos included), and fixes them in place. The placement after it works round them.
+
+The derivative has 83 clusters, 1,245 cells (2.62% of the 47,568 placed cells, taps and fill left out) and 169.4 um2, 2.34% of the standard-cell area and 0.7 points of utilization. ``scripts/spare_report.py`` reads them off the final DEF (``make compact-spares``). Every row point lies within 11.6 um of a cluster centre and 99% of them within 9.3 um, the worst at the west end of a row under flood bank 2. The report fails on fewer than 80 clusters, a reach over 12 um, fewer than five clusters in a quadrant stretch, or a cluster that is not whole and tied.
+
+========================= ======== ===== ================================================
+Band                      Clusters Cells Holds
+========================= ======== ===== ================================================
+Quadrant 0 stretch        6        84    quadrant 0's counters, pointers and round robin
+Quadrant 1 stretch        5        70    quadrant 1
+Quadrant 2 stretch        5        70    quadrant 2
+Quadrant 3 stretch        7        98    quadrant 3
+Node strip                4        56    quadrant 3 and release cells at its ends
+Walker band               24       336   release, walker, expander
+East column               4        56    under and between the group banks
+Resolver band             22       308   LAG tables, resolver, table engine, APB, storm
+West column               6        84    request input and policer band
+========================= ======== ===== ================================================
+
+The quadrant stretches are split at the middle of the gaps between the queue files (y 135.6, 91.32 and 47.04 um). The band limits are those of the spare report's ``--band`` settings in ``mk/compact.mk``. Each cluster counted in a band adds two flops, two inverters, a buffer, two of each two-input gate, two AOI22, an OAI22, a three-input gate and an XOR.
+
+The spare flops clock continuously, so they add to idle power: 166 flops against about 8,780 in the design, about 0.3 mW at SS, and the idle figure rises by about 0.4 points. The spare gates are held static by their ties and draw leakage only.
+
+Routing of the base
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 reached detailed routing with one global-route edge one track over, on M5 in the resolver band (Run 31), and the detailed router cleared it. The congestion map and the global router's reports put that edge, and the ones that came and went while the spares were added, in the resolver band within a few um of a bank's pin face: the flood and bitmap banks face each other across the band with about 140 pins each on M4, their escapes and the band's own vertical wires meet there, and the gcells in front of the pins that also hold an M5 strap pair have 22 tracks against 30 elsewhere. Two things fix it. A soft blockage 2.16 um wide along each pin face of the band, with a density cap of 40% (``MRE_PIN_FACE_SCREENS`` in ``flow/mre_compact.mk``), keeps the cells in front of the pins sparse. And since the repairs after the global route are routed incrementally, which left three edges one track over where the first route had one, the stage's hook routes the repaired netlist once more in full (``flow/compact_grt.tcl``). The base then reaches detailed routing with no edge over capacity. A wider density screen over the band's middle was tried first and only moved the tightest spot to the mouth of the request channel, and the kit's delay cells for hold repair made the congestion worse, so neither was kept.

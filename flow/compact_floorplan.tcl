@@ -69,3 +69,17 @@ puts [format "Bands: resolver %.2f um, walker %.2f um beside the records, quadra
 if { $quadrant_band < 14.0 } { utl::error FLW 916 "quadrant band rows of $quadrant_band um would get no taps" }
 
 add_halos [concat $wide_banks $records $nodes $isolation $queues]
+
+# Pin faces of the resolver band
+# The flood and bitmap banks face each other across the band with about 140
+# pins each on M4, and the last overflow of the global route sat in the
+# first gcells in front of a bank's pins, where their escapes meet the
+# band's own vertical wires. A soft blockage with a density cap along each
+# face keeps the cells there sparse.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach { x0 y0 x1 y1 } $::env(MRE_PIN_FACE_SCREENS) {
+  set screen [odb::dbBlockage_create [ord::get_db_block] [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+  $screen setMaxDensity $::env(MRE_PIN_FACE_DENSITY)
+  $screen setSoft
+}

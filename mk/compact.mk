@@ -15,7 +15,7 @@ compact-%: FORCE
 # Each check runs even when another fails, and any failure fails the target.
 COMPACT_CHECKS_MAKE = $(COMPACT_MAKE) CHECKS_BUILD=$(CURDIR)/build/checks-compact
 
-.PHONY: compact-checks compact-pins
+.PHONY: compact-checks compact-pins compact-spares
 
 compact-checks: compact-final
 	@status=0; \
@@ -30,16 +30,39 @@ compact-checks: compact-final
 	  MACRO_SLACK_SPEF=$(COMPACT_FINAL)/mre_slow.spef MACRO_SLACK_SPEF_FF=$(COMPACT_FINAL)/mre_fast.spef || status=1; \
 	$(COMPACT_CHECKS_MAKE) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) compact-pins || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) compact-spares || status=1; \
 	exit $$status
 
-# The derivative's pins against the base revision's release 1.1 layout: the
-# same edges, layers and order along each edge, on its own die
+# The derivative's pins against the base revision's release 1.1 layout (the
+# same edges, layers and order along each edge, on its own die) and against
+# its own release 1.4 layout, kept as a pin-only DEF in release/1.4: every
+# pin and the die unchanged
 compact-pins: compact-final $(CURDIR)/build/mre_eco2/final/mre.def
 	mkdir -p build/checks-compact
 	$(PYTHON) scripts/pin_list.py --same-order "Compact derivative" \
 	  --revision "Compact derivative" $(COMPACT_FINAL)/mre.def $(COMPACT_FINAL)/mre.v \
 	    build/mre_eco2/final/mre.def build/mre_eco2/final/mre.v "base revision 1.1" \
 	  --out build/checks-compact/pins.rst
+	$(PYTHON) scripts/pin_list.py --unchanged "Compact derivative" \
+	  --revision "Compact derivative" $(COMPACT_FINAL)/mre.def $(COMPACT_FINAL)/mre.v \
+	    release/1.4/mre_compact_pins.def $(COMPACT_FINAL)/mre.v "release 1.4" \
+	  --out build/checks-compact/pins_1.4.rst
+
+# Spare clusters of the final layout: at least 80, every row point within
+# 12 um of a cluster centre, at least five clusters in each quadrant's
+# stretch of the quadrant band, every cluster whole and tied
+# Bands of the derivative for the spare reports, in um from the die's lower
+# left corner, first match first
+SPARE_BANDS = --band quadrant_0 110.27 135.6 139.32 180.9 --band quadrant_1 110.27 91.32 139.32 135.6 \
+  --band quadrant_2 110.27 47.04 139.32 91.32 --band quadrant_3 110.27 0 139.32 47.04 \
+  --band node_strip 85.97 0 110.27 180.9 --band walker 59.11 0 85.97 180.9 --band east_column 38.39 0 59.11 180.9 \
+  --band resolver 20.88 0 38.39 180.9 --band west_column 0 0 20.88 180.9
+SPARE_QUADRANTS = $(foreach q,0 1 2 3,--min-band-clusters quadrant_$(q) 5)
+
+compact-spares: compact-final
+	mkdir -p build/checks-compact
+	$(PYTHON) scripts/spare_report.py $(COMPACT_FINAL)/mre.def $(SPARE_BANDS) --min-clusters 80 --max-reach 12 \
+	  $(SPARE_QUADRANTS) --lef-dir $(PLATFORM_DIR)/lef --out build/checks-compact/spares.rst
 
 # The derivative's final netlist against the RTL, with the hints of mre's
 # synthesis, which the layout starts from

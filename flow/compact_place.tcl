@@ -1,0 +1,4 @@
+# First placement, spare cells, then the scan chains
+
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
