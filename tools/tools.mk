@@ -10,6 +10,9 @@ PYTHON ?= python3
 GATESYN = gatesyn
 SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(LAYOUT_THREADS) $(GATESYN) tools/synth.tcl
 
+# Mapping of a metal-only change onto the spare gates (mk/metal.mk)
+MAP_TO_SPARES = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/spare_map.tcl
+
 # Place and route: the ORFS flow with laypnr as its OpenROAD
 OPENROAD_EXE = /usr/local/bin/laypnr
 FLOW_CONFIG ?= flow/config.mk
