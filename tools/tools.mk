@@ -29,6 +29,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # so that the macro clock pins can be hung below a tree buffer.
 LAYOUT_CTS_OPTIONS = -no_inverters -max_skew 40 -max_slew 60
 ORFS += MRE_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+# The same flow command with no level's settings, for stages that name
+# their own configuration and folders whatever LEVEL the make call has
+ORFS_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_EXE) \
+  MRE_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 # A session of our own on a saved stage
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
 # laypnr draws no pictures and OpenROAD can't read laypnr's databases, so
