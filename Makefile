@@ -29,6 +29,17 @@ LEVEL_INPUTS = flow/config.mk flow/compact_pins.tcl flow/compact_floorplan.tcl f
 LEVEL_CTS_INPUTS =
 OUTLINE_OPTIONS := $(shell sed -n 's/^export MRE_OUTLINE_OPTIONS = //p' $(FLOW_CONFIG))
 CHECK_FLOORPLAN_OPTIONS = --utilization 65 --aspect 1.3 --max-die-area 25221
+else ifeq ($(LEVEL),mre_compact_metal)
+# The metal-only revision of the derivative: only its synthesis of the
+# patched RTL runs as a level of its own (mk/metal.mk).
+DESIGN_JSON = design_compact_metal.json
+MRE_BUILD := $(CURDIR)/build/mre_compact_metal/patched
+FLOW_CONFIG = flow/mre_compact.mk
+FLOW_SDC = flow/flow.sdc
+FUNC_SDC = constraints/mre_func.sdc
+LEVEL_CONFIG = signoff/mre_compact_metal.toml
+LEVEL_INPUTS =
+LEVEL_CTS_INPUTS =
 else
 DESIGN_JSON ?= design.json
 MRE_BUILD := $(CURDIR)/build/mre
@@ -53,6 +64,7 @@ include mk/signoff.mk
 include mk/grade.mk
 include mk/grade_revb.mk
 include mk/compact.mk
+include mk/metal.mk
 include mk/histogram.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base

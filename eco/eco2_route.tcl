@@ -77,6 +77,13 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } { lappend macros [$inst getBBox] }
 }
 set all_layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+# Nets listed in MRE_ECO2_WIDE had wiring on every layer before they were
+# taken up and routed anew; held to the low layers they came out up to
+# three times as long and broke the transition limit.
+set wide [dict create]
+if { [info exists ::env(MRE_ECO2_WIDE)] } {
+  foreach name [eco2_read_lines $::env(MRE_ECO2_WIDE)] { dict set wide $name 1 }
+}
 set low {}
 set high {}
 foreach net $apart {
@@ -101,12 +108,13 @@ foreach net $apart {
       }
     }
   }
+  if { [dict exists $wide [$net getName]] } { set crosses 1 }
   if { $crosses } { lappend high [$net getName] } else { lappend low [$net getName] }
 }
 if { [llength $low] } { set_net_routing -layers $low_layers [get_nets $low] }
 if { [llength $high] } { set_net_routing -layers $all_layers [get_nets $high] }
 puts "eco2_route: [llength $apart] nets routed anew and kept apart from other wires, [llength $low] on $low_layers\
-  and [llength $high] across a macro on $all_layers[expr { [llength $high] ? " ([join $high {, }])" : "" }]"
+  and [llength $high] across a macro or as before on $all_layers[expr { [llength $high] ? " ([join $high {, }])" : "" }]"
 global_route -verbose
 detailed_route -output_drc $::env(MRE_ECO2_OUT_DEF).drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

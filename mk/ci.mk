@@ -1,7 +1,7 @@
 # What CI runs on every landing
 CI_OUT = build/ci
 
-.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-model
+.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-signoff-metal ci-model
 
 ci-signoff:
 	rm -rf $(CI_OUT)/signoff
@@ -22,10 +22,17 @@ ci-signoff-compact:
 	rm -rf $(CI_OUT)/signoff_compact
 	signoff run signoff/mre_compact.toml --only lock,design --out $(CI_OUT)/signoff_compact
 
+# The metal-only revision: the patched copy of the sources, its lock and
+# design checks, the patched bench and the patched model's tests
+ci-signoff-metal: metal-source
+	rm -rf $(CI_OUT)/signoff_metal
+	signoff run signoff/mre_compact_metal.toml --only lock,design,bench --out $(CI_OUT)/signoff_metal
+	$(PYTHON) -m pytest -q build/mre_compact_metal/source/model
+
 ci-model:
 	$(PYTHON) -m pytest -q model tests
 
-ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-model
+ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-signoff-metal ci-model
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equivalence

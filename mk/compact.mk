@@ -64,6 +64,12 @@ compact-spares: compact-final
 	$(PYTHON) scripts/spare_report.py $(COMPACT_FINAL)/mre.def $(SPARE_BANDS) --min-clusters 80 --max-reach 12 \
 	  $(SPARE_QUADRANTS) --lef-dir $(PLATFORM_DIR)/lef --out build/checks-compact/spares.rst
 
+# The base's placement with its spare clusters marked, for the run records
+.PHONY: compact-spare-picture
+compact-spare-picture: compact-final
+	$(PYTHON) scripts/spare_picture.py $(COMPACT_FINAL)/mre.def --lef-dir $(PLATFORM_DIR)/lef --width 900 \
+	  --out runs/mre_compact_spares.png
+
 # The derivative's final netlist against the RTL, with the hints of mre's
 # synthesis, which the layout starts from
 COMPACT_EQUIV_INPUTS = $(COMPACT_BUILD)/equiv_inputs

@@ -74,7 +74,7 @@ define eco2_route
 	if [ -s $(ECO2_WORK)/$(2)_data.nets ]; then \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_$(2)_data \
 	    MRE_ECO2_IN_DEF=$(ECO2_WORK)/$(1).def MRE_ECO2_NETS=$(ECO2_WORK)/$(2)_data.nets \
-	    MRE_ECO2_OUT_DEF=$(ECO2_WORK)/$(2)_data_scratch.def > /dev/null 2>&1 \
+	    MRE_ECO2_OUT_DEF=$(ECO2_WORK)/$(2)_data_scratch.def $(ECO2_ROUTE_WIDE) > /dev/null 2>&1 \
 	    || { tail -30 $(ECO2_LOGS)/eco2_$(2)_data.log; exit 1; }; \
 	  grep -h '^eco2_route:' $(ECO2_LOGS)/eco2_$(2)_data.log; \
 	  $(PYTHON) eco/eco2_splice.py $(ECO2_WORK)/$(1).def $(ECO2_WORK)/$(2)_data_scratch.def $(ECO2_WORK)/$(2)_data.def \

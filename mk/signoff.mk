@@ -1,11 +1,11 @@
 # Sign-off of mre and of revision B, release 1.1, of the 1 GHz grade, release
-# 1.2, of the grade's revision B, release 1.3, and of the compact derivative,
-# release 1.4
+# 1.2, of the grade's revision B, release 1.3, of the compact derivative with
+# spare cells and of its metal-only revision, release 1.5
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/mre.toml
 SIGNOFF_CONFIGS = signoff/mre.toml signoff/mre_revb.toml signoff/mre_1g.toml signoff/mre_1g_revb.toml \
-  signoff/mre_compact.toml
+  signoff/mre_compact.toml signoff/mre_compact_metal.toml
 SIGNOFF_CORES = 8
 
 .PHONY: signoff release-bars signoff-quick signoff-early signoff-lane-1 signoff-lane-2
@@ -16,9 +16,10 @@ SIGNOFF_CORES = 8
 # layouts and hand-off views. The grade is laid out from its own synthesis
 # and gets its views too, and revision B's ECO then runs on the grade's
 # layout and writes its own views. The derivative is laid out from mre's
-# synthesis and gets its views. Five whole runs one after another would take
-# about five hours, so they go in two lanes side by side, each run at 6
-# threads, and our own checks follow the shorter lane. Each check runs even
+# synthesis with its spare cells and gets its views, and its metal-only
+# revision is made on that base and gets its own. Six whole runs one after
+# another would take about three hours, so they go in two lanes side by
+# side, each run at 6 threads, and our own checks follow the second lane. Each check runs even
 # when sign-off or another check fails, and any failure fails the target.
 # The release bars follow, in the same two lanes, once everything has
 # passed. The sign-off runs keep $(MAKE) off their line, so that make -n
@@ -26,11 +27,21 @@ SIGNOFF_CORES = 8
 SIGNOFF_STATUS = build/signoff/make.status
 SIGNOFF_LANE_CORES = 6
 SIGNOFF_LANE_1 = signoff/mre.toml signoff/mre_1g.toml signoff/mre_compact.toml
-SIGNOFF_LANE_2 = signoff/mre_revb.toml signoff/mre_1g_revb.toml
+SIGNOFF_LANE_2 = signoff/mre_revb.toml signoff/mre_1g_revb.toml signoff/mre_compact_metal.toml
 OWN_CHECKS = checks eco-checks eco2-checks eco2-equiv grade-checks grade-equivalence grade-revb-checks \
   grade-revb-equivalence compact-checks compact-equivalence
+# The metal-only revision's own checks run in the same lane, and their
+# status is kept apart, since the revision is open and goes out as not
+# signed off: a failure there is printed and recorded, and does not hold
+# back the other levels' release bars.
+METAL_CHECKS = metal-checks metal-equivalence
+# The release bars of each lane. The metal-only revision's change is open
+# (signoff/pending), and a release bar fails on an open item, so the
+# revision goes out as not signed off and its whole run above stands.
+RELEASE_LANE_1 = $(SIGNOFF_LANE_1)
+RELEASE_LANE_2 = signoff/mre_revb.toml signoff/mre_1g_revb.toml
 
-signoff: eco2 eco2-views grade grade-revb grade-revb-views compact
+signoff: eco2 eco2-views grade grade-revb grade-revb-views compact metal metal-views
 	mkdir -p $(dir $(SIGNOFF_STATUS))
 	rm -f build/signoff/lane-*.status
 	$(MAKE) -j 2 --no-print-directory signoff-lane-1 signoff-lane-2
@@ -38,6 +49,7 @@ signoff: eco2 eco2-views grade grade-revb grade-revb-views compact
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then \
 	  echo "make signoff: a sign-off run or an own check failed, so the release bars were not run"; exit 1; \
 	fi
+	@echo "make signoff: own checks of the metal-only revision: $$(sed 's/^0$$/passed/; s/^1$$/FAILED (open, see signoff\/pending and the run record)/' build/signoff/metal-checks.status)"
 	$(MAKE) --no-print-directory release-bars
 
 signoff-lane-1:
@@ -53,6 +65,8 @@ signoff-lane-2:
 	  $(SIGNOFF) run $$config -j $(SIGNOFF_LANE_CORES) || status=1; \
 	done; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1; \
+	metal=0; $(MAKE) -k --no-print-directory $(METAL_CHECKS) || metal=1; \
+	echo $$metal > build/signoff/metal-checks.status; \
 	echo $$status > build/signoff/lane-2.status
 
 # The release bars of every configuration, after a whole sign-off on the same
@@ -65,7 +79,7 @@ release-bars:
 # A pattern rule, so its targets stay off .PHONY, where make would skip it.
 release-lane-%:
 	status=0; \
-	for config in $(SIGNOFF_LANE_$*); do \
+	for config in $(RELEASE_LANE_$*); do \
 	  name=$$(basename $$config .toml); \
 	  $(SIGNOFF) run $$config -j $(SIGNOFF_LANE_CORES) --release --out build/signoff/$$name.release || status=1; \
 	done; \

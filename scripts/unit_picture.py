@@ -192,7 +192,7 @@ def placed_box(x, y, orientation, size, scale):
     return (x, y, x + width, y + height)
 
 
-def draw(out, width, scale, die_box, core_box, groups, macros, note):
+def draw(out, width, scale, die_box, core_box, groups, macros, note, title="Cells by unit"):
     """Writes the PNG: cells as filled boxes, macros and outlines above them, legend at the right."""
     um = scale
     layout = db.Layout()
@@ -241,7 +241,7 @@ def draw(out, width, scale, die_box, core_box, groups, macros, note):
     left = die_box[2] + 6 * um
     swatch, height, pitch = round(4.6 * um), round(4.6 * um), round(8.4 * um)
     y = die_box[3] - 8 * um
-    text(ink, "Cells by unit", left, y, round(5.6 * um))
+    text(ink, title, left, y, round(5.6 * um))
     y -= 3 * um
     for label, shapes in swatches:
         y -= pitch
