@@ -162,3 +162,18 @@ The plan was reviewed twice, apart from its writing, by working concrete cases t
      - low
      - The plan's table gives both figures.
      - No run needed
+   * - K1
+     - A uniform grid of 80 clusters gives each quadrant stretch about five clusters, and the overflow event first written (a return at 8 with no copy leaving) pulls the round robin and two 16:1 multiplexers into the copied cones.
+     - high
+     - The event is any return while the counter holds 8 (``credit[p][3]``, with ``a_credit_range``), one AND of two registers for each port. Clusters follow the cell density, with at least five in each quadrant stretch, and carry two AOI22, an OAI22 and a three-input gate; the specification states each band's capacity.
+     - The patch finder's cones (57 cells of the synthesis, no round robin) and the mapping's record (Run 33). The flops give QN only, so the terms took OAI22 and NOR2 in place of AOI22, the quadrant stretches ran short of OAI22 and buffers, and 56 pins stay over the transition limit: open (signoff/pending)
+   * - K2
+     - Drive-1 repeaters on the run of about 243 um from quadrant 3 to the table engine leave about 10 ps of a 1,111 ps cycle.
+     - medium
+     - The cluster's buffer is a BUFx2, and the event is registered in its quadrant by a spare flop, so that the long run is register to register.
+     - Sign-off timing of ``mre_compact-metal``: setup +52.4 ps at SS (Run 33), the event runs buffered from the flop's own cluster
+   * - K3
+     - The frozen clock tree compares cells, places and sinks but not wires, so a reroute of a clock leaf beside a used cluster passes it, against a base hold margin of +10.4 ps at FF.
+     - medium
+     - The changed nets are routed in a scratch session with every other net held as a special net and spliced in, as revision B's route stage does, and every clock pin's arrival is compared with the base at SS and FF within 1 ps.
+     - ``make metal-checks``: clock wiring unchanged, arrivals within 0.771 ps at FF but up to 1.727 ps at SS from the coupling of new wires beside quadrant leaves (Run 33): open

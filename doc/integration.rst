@@ -163,6 +163,15 @@ Each pad meets its strap at its row's y and 6 um to either side. A chip whose bu
 
 ``make compact-views`` writes the level's views to ``build/mre_compact/views/``, with the files of the table below and the base revision's constraints. The abstract has this level's outline. As in every level, the timing models' cell is named ``mre``, so a top reads one level's views at a time.
 
+Spare cells and the metal-only revision
+---------------------------------------
+
+From release 1.5 the derivative's layout (``mre_compact``) carries 83 spare clusters, so that a late functional change can be made in metal alone. Its outline, pins, budgets and views are those of release 1.4, and ``make compact-checks`` fails on any pin or die change against release 1.4's layout. A cluster holds two scan flops, two inverters, a BUFx2, two NAND2, two NOR2, two AOI22, an OAI22, a NAND3 or NOR3 and an XOR2, and a tie cell that holds every input low (Umangite-MRE specification, Spare cells of the derivative). Their density follows the logic: 23 clusters in the quadrant band, 24 in the walker band and 22 in the resolver band. The spare flops are on the ungated core clock and in the scan chains, so they clock in idle mode too, and the block's idle power reads 12.34% of full load, against 9.15% in release 1.4 (Run 33). The spares cost 0.7 points of utilization, and the tester sees the same eight chains, each 1,117 or 1,118 flops long.
+
+A change uses spares as follows. The patched RTL is synthesized, ``eco/find_patch.py`` finds the cells and registers that the base lacks, and ``mk/metal.mk`` maps them onto the cluster masters, puts each on a free spare near its connections, rewires the spares and routes the changed nets on M2 to M7 with every other net held. No cell moves, so the base layers (front end to M1) stay as taped out. What is left after the first change is listed per cluster and band by ``make metal-checks`` (``build/checks-metal/spares.rst``). In Run 33, 961 of 1,162 spares are left, but the quadrant stretches keep only 37 to 61 each and few buffers, so a second change in the egress quadrants will find the spares near the counters mostly taken.
+
+The first change, the credit-overflow flags of ``STATUS`` bits 10:7, is the level ``mre_compact-metal``. It changes the metal and via layers M2 to M7 and V1 to V6, and no other mask. Its timing meets at SS and FF, but 56 pins stay over the 160 ps transition limit and the clock arrivals at some quadrant leaves move by up to 1.7 ps at SS, so it is released as not signed off. A chip that takes it must either accept those two items with its own margins or take a base-layer change with more spares beside the quadrant counters (Umangite-MRE specification, Metal-only revision). Its views are in ``build/mre_compact_metal/views/`` (``make metal-views``), with the same files as the base's.
+
 Hand-off views
 --------------
 

@@ -1088,3 +1088,29 @@ Routing of the base
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 reached detailed routing with one global-route edge one track over, on M5 in the resolver band (Run 31), and the detailed router cleared it. The congestion map and the global router's reports put that edge, and the ones that came and went while the spares were added, in the resolver band within a few um of a bank's pin face: the flood and bitmap banks face each other across the band with about 140 pins each on M4, their escapes and the band's own vertical wires meet there, and the gcells in front of the pins that also hold an M5 strap pair have 22 tracks against 30 elsewhere. Two things fix it. A soft blockage 2.16 um wide along each pin face of the band, with a density cap of 40% (``MRE_PIN_FACE_SCREENS`` in ``flow/mre_compact.mk``), keeps the cells in front of the pins sparse. And since the repairs after the global route are routed incrementally, which left three edges one track over where the first route had one, the stage's hook routes the repaired netlist once more in full (``flow/compact_grt.tcl``). The base then reaches detailed routing with no edge over capacity. A wider density screen over the band's middle was tried first and only moved the tightest spot to the mouth of the request channel, and the kit's delay cells for hold repair made the congestion worse, so neither was kept.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+``mre_compact-metal`` adds the credit-overflow flags (Umangite-MRE interface, STATUS) to the signed-off base without moving, adding, removing or resizing a cell. The change is a patch in ``eco/credit_overflow.patch`` to a copy of the RTL, the model, the testbench and the interface page. ``mk/metal.mk`` applies it, synthesizes the patched RTL as ``mre``'s synthesis does, and finds with ``eco/find_patch.py`` what the base's netlist lacks: four new event registers, four flags and the read data of ``STATUS`` bits 10:7, 57 cells of the synthesis over 140 base nets. The patched synthesis numbers its inferred clock gates in another order, so ``eco/clock_gate_names.py`` first gives each the name of the base's gate that gates the same registers.
+
+The cones are then mapped onto the masters that a cluster holds (``tools/spare_map.tcl``), timed by the arrival of each input on the base at SS (``eco/metal_arrivals.tcl``), so that the late STATUS write decode lands near the flags' data pins. ``eco/spare_map.py`` puts each new register on the free spare flop nearest the base cells of its data cone, so the event registers stand beside the counters that they watch, and each gate on the nearest free spare of its master. A gate may use a spare of another kind wired to do its work (a NOR2 on an AOI22 or a NOR3, a NAND2 on an OAI22 or a NAND3, an inverter on a two-input gate), and a four-input gate with no spare of its kind within 12 um of its aim is split into two-input gates. A base net is tapped where its buffer tree passes the gate, a reader more than 8 um from its tap gets a spare buffer beside the tap, and a run longer than 15 um from a flop or drive-1 gate, or 25 um from a buffer, gets spare buffers along it, the new registers' runs to the table engine first. ``eco/metal_apply.tcl`` rewires the base in a session of its own, ``eco/eco2_route.tcl`` routes the 382 changed nets with every other net held as a special net, clock nets included, and the wiring is spliced into the revision's DEF.
+
+The revision's sign-off freezes the base layers, clock tree, ports, pins, pin order and outline, with M8, V8 and M9 as frozen layers, and proves the netlist against the patched synthesis and the patched RTL. Figures from Run 33, in the working build:
+
+================================== ============================= ==========================================
+Figure                             Limit                         ``mre_compact-metal``
+================================== ============================= ==========================================
+Cells added, removed, moved,       0                             0 of 46,965
+resized
+Spares used                        none added                    201 of 1,162 (8 flops, 36 buffers), 961 left
+Setup slack, SS                    >= 0                          +52.4 ps
+Hold slack, SS and FF              >= 0                          +33.2 ps, +11.0 ps
+Data transition, SS                <= 160 ps                     191 ps, 56 pins over (open)
+Clock pin arrivals against the     within 1 ps                   1.727 ps at SS (454 pins over, open),
+base                                                             0.771 ps at FF
+Layers changed                     M8, V8, M9 none               M2 to M7 and V1 to V6; M1, V7, M8, V8, M9
+                                                                 unchanged
+================================== ============================= ==========================================
+
+Two limits are not met in metal alone, and the revision goes out as not signed off (signoff/pending). The transition misses are on base flops' outputs in the quadrant band, whose nearest free spares and buffers lie beyond reach, and on the STATUS decode net, which gains four loads. The flops give only QN, so each port's term takes an OAI22 or a NOR2 of the two counter outputs, not an AOI22 as planned, and a quadrant stretch holds only five to seven OAI22 for its eight pairs of terms. The clock arrival misses are at the quadrant clocks' leaves in the quadrant band, where the change's new wires run beside leaf wires: the clock wiring is unchanged and held, and the coupling of the new neighbours moves the leaves' arrival by up to 1.7 ps at SS. Wider spacing of the new wires (five times the rule) cut the pins over 1 ps to 104 but left the largest change at 1.75 ps and cost 22 ps of setup, so it was not kept. A base-layer change would close both: two more clusters in each quadrant stretch, or clusters with a second buffer and a second OAI22, for the transitions, and the change's term gates sitting in the clusters next to the counters, off the leaf wiring, for the arrivals.

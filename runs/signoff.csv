@@ -109,16 +109,40 @@ mre_compact,bench_node_rate,1
 mre_compact,bench_node_rate_blocked,0.9804
 mre_compact,bench_request_rate,1.0002
 mre_compact,bench_request_rate_blocked,1.0002
-mre_compact,cell_area_um2,7002.19
+mre_compact,cell_area_um2,7214.17
 mre_compact,core_area_um2,23838.3
 mre_compact,die_area_um2,25203
 mre_compact,excepted_endpoints,194
 mre_compact,exceptions,8
-mre_compact,hold_slack_ns,0.010438
+mre_compact,hold_slack_ns,0.010472
 mre_compact,max_delays_ns,1.111
 mre_compact,period_ns,1.111
-mre_compact,power_mw,77.5929
-mre_compact,setup_slack_ns,0.064058
+mre_compact,power_mw,78.0639
+mre_compact,setup_slack_ns,0.065275
 mre_compact,synth_cells,34309
-mre_compact,timed_endpoints,48302
-mre_compact,wire_length_um,345898
+mre_compact,timed_endpoints,48800
+mre_compact,wire_length_um,358530
+mre_compact-metal,bench_copy_rate,2.0001
+mre_compact-metal,bench_copy_rate_random,1.9998
+mre_compact-metal,bench_first_copy_latency,9
+mre_compact-metal,bench_idle_end_ns,90077
+mre_compact-metal,bench_idle_start_ns,86744
+mre_compact-metal,bench_load_end_ns,24594.7
+mre_compact-metal,bench_load_start_ns,19083
+mre_compact-metal,bench_node_rate,1
+mre_compact-metal,bench_node_rate_blocked,0.9804
+mre_compact-metal,bench_request_rate,1.0002
+mre_compact-metal,bench_request_rate_blocked,1.0002
+mre_compact-metal,cell_area_um2,7214.17
+mre_compact-metal,core_area_um2,23838.3
+mre_compact-metal,die_area_um2,25203
+mre_compact-metal,excepted_endpoints,194
+mre_compact-metal,exceptions,8
+mre_compact-metal,hold_slack_ns,0.01044
+mre_compact-metal,max_delays_ns,1.111
+mre_compact-metal,period_ns,1.111
+mre_compact-metal,power_mw,78.08
+mre_compact-metal,setup_slack_ns,0.064459
+mre_compact-metal,synth_cells,34746
+mre_compact-metal,timed_endpoints,48816
+mre_compact-metal,wire_length_um,362868
