@@ -1,7 +1,45 @@
 Release notes
 =============
 
-Umangite-MRE is delivered as four levels on one outline and one set of pins, and a fifth on a smaller outline. ``mre`` is the base revision at 900 MHz and ``mre_1g`` the chip's faster grade at 1 GHz. Each has a revision B (``mre-revb`` and ``mre_1g-revb``) for revision B of the top-level floorplan, which raises the request input delay to 590 ps and moves egress link 3 to the south edge with a 555 ps budget. Revision B is an I/O ECO on the routed layout of its base level. ``mre_compact`` is the base revision laid out anew in 80% of its area for a cost-reduced derivative of the chip. The releases are listed newest first, and every figure names the run that made it. The overview (Umangite-MRE) gathers the latest figures of every level in one table.
+Umangite-MRE is delivered as four levels on one outline and one set of pins, and a fifth on a smaller outline. ``mre`` is the base revision at 900 MHz and ``mre_1g`` the chip's faster grade at 1 GHz. Each has a revision B (``mre-revb`` and ``mre_1g-revb``) for revision B of the top-level floorplan, which raises the request input delay to 590 ps and moves egress link 3 to the south edge with a 555 ps budget. Revision B is an I/O ECO on the routed layout of its base level. ``mre_compact`` is the base revision laid out anew in 80% of its area for a cost-reduced derivative of the chip, and from release 1.5 it carries spare cells, on which ``mre_compact-metal`` makes a functional change in metal alone. The releases are listed newest first, and every figure names the run that made it. The overview (Umangite-MRE) gathers the latest figures of every level in one table.
+
+Release 1.5: spare cells in the derivative and a metal-only change
+------------------------------------------------------------------
+
+Release 1.5 replaces release 1.4's layout of ``mre_compact`` by a base with spare cells, inside the same outline and with every pin where release 1.4 put it, and adds ``mre_compact-metal``, the credit-overflow flags of ``STATUS`` bits 10:7 made on that base in metal alone (Umangite-MRE specification, Spare cells of the derivative and Metal-only revision). Release 1.4's layout stays buildable from its release commit. ``mre``, ``mre-revb``, ``mre_1g`` and ``mre_1g-revb`` do not change. The base's configuration is still ``signoff/mre_compact.toml`` and the revision's is ``signoff/mre_compact_metal.toml``, which includes the locked limits of ``mre_compact``. ``make compact`` lays out the base, ``make metal`` makes the revision in ``build/mre_compact_metal``, and ``make compact-checks``, ``make metal-checks`` and ``make metal-equivalence`` run their own checks. Run 33 is the working build and its three attempts at the change, and Run 34 the release run from a clean checkout.
+
+The base has 83 clusters of fourteen cells and a tie cell, 1,245 cells in all (2.62% of the placed cells, 0.7 points of utilization), placed by the first placement's cell density with at least five beside each quadrant's queue file, their flops on the ungated clock and in the scan chains. It reaches detailed routing with no global-route edge over capacity, where release 1.4 left one, through soft screens along the resolver band's pin faces and a full global route of the repaired netlist. The base's final DEF, ``6d99223d...``, was committed as the revision's start (commit dcde9df) before the patch.
+
+The change maps the patched synthesis's cones onto 201 spares (8 flops and 36 buffers among them) and routes 382 nets on M2 to M7 with every other net held. No cell is added, removed, moved or resized, only M2 to M7 and V1 to V6 change, and timing meets at SS and FF. It is not closed in metal alone after three attempts: 56 pins stay over the 160 ps transition limit (worst 191 ps) and the clock arrivals at some quadrant leaves move by up to 1.727 ps at SS against the 1 ps bound. The two sign-off items are in ``signoff/pending``, the revision goes out as not signed off, and its release bar was not run. The specification says what a base-layer change would need.
+
+Run 33's figures (working build; Run 34 repeats them from a clean checkout):
+
+====================================== ============================ ============================= =============================
+Target                                 Limit                        ``mre_compact`` (base)        ``mre_compact-metal``
+====================================== ============================ ============================= =============================
+Sign-off                               SIGNOFF PASS                 PASS, 28                      open: transition (pending)
+Outline and pins                       25,221 um2; release 1.4's    25,203 um2; 532 pins as 1.4   unchanged (frozen)
+Setup slack, SS with 5% OCV            >= 0                         +65.3 ps                      +64.5 ps; quadrant to table
+                                                                                                  +349.0 ps or more
+Hold slack, SS and FF                  >= 0                         +32.8 ps, +10.5 ps            +32.8 ps, +10.4 ps
+SLVT, idle power, IR per rail          35%, 15%, 3%                 0%, 12.34%, 2.73% and 1.98%   0%, 12.34%, 2.73% and 1.98%
+Data transition, SS                    <= 160 ps                    142.1 ps                      191.1 ps, 56 pins over
+Clock transition (own report)          <= 85 ps                     63.4 ps                       63.4 ps
+Latency and rates                      10; 1.0, 2.0, 1.0            9; 1.0002, 2.0001, 1.0        9; 1.0002, 2.0001, 1.0
+Global route before detailed routing   no overflow                  none                          n/a
+Spares                                 about 80 clusters, 2%        83 clusters, 2.62% of cells   201 used, 961 left
+Cells changed                          0 in the revision            n/a                           0 of 46,965
+Clock arrivals against the base        within 1 ps at SS and FF     n/a                           1.727 ps SS (open), 0.771 FF
+Equivalence                            proved                       eqcheck, ``equiv``, ``rtl``   eqcheck, ``equiv``, ``rtl``
+====================================== ============================ ============================= =============================
+
+Open in release 1.5:
+
+- ``mre_compact-metal`` is not signed off: the transition limit (56 pins) and the clock arrival bound at SS (1.727 ps) are missed. Closing them needs a base-layer change with more spare OAI22 and buffers beside the quadrant counters.
+- The spare flops raise idle power from 9.15% to 12.34% of full load, more than the plan's estimate of about 0.4 points, because their tree runs in idle mode across the die.
+- The quadrant stretches keep 37 to 61 spares after the first change, so a second change in the egress quadrants will find few free cells there.
+- The specification section on the spare cells was written alongside the first base layouts of Run 33, not before them; the cluster's masters and placement rules were set in the flow before the change was mapped.
+- ``eco/eco2_route.tcl`` gained an optional list of nets that may use every layer; the releases that use it without the list route as before, which Run 34's byte-for-byte rebuild of their DEFs shows.
 
 Release 1.4: the compact derivative
 -----------------------------------
