@@ -1064,7 +1064,7 @@ Placement
 
 Spares are made after the first global placement, ahead of the chains, by ``flow/spares.tcl`` (the placement hook of the level is ``flow/compact_place.tcl``). The stage writes the rows and the placed cells, and ``flow/spare_sites.py`` picks the cluster centres on the rows: a sample point every 1.08 um of every fourth row, weighted by the cell density of the 6.5 um window around it, 76 centres by a weighted k-means, then one more centre at the worst-served point until no point is more than 11 um from a centre, then more in any quadrant stretch of the quadrant band that holds fewer than five. The stage then puts each cluster's cells on the free sites nearest its centre, found by query of the rows, the taps and the placement blockages (macro halos included), and fixes them in place. The placement after it works round them.
 
-The derivative has 83 clusters, 1,245 cells (2.62% of the 47,568 placed cells, taps and fill left out) and 169.4 um2, 2.34% of the standard-cell area and 0.7 points of utilization. ``scripts/spare_report.py`` reads them off the final DEF (``make compact-spares``). Every row point lies within 11.6 um of a cluster centre and 99% of them within 9.3 um, the worst at the west end of a row under flood bank 2. The report fails on fewer than 80 clusters, a reach over 12 um, fewer than five clusters in a quadrant stretch, or a cluster that is not whole and tied.
+The derivative has 83 clusters, 1,245 cells (2.65% of the 46,965 placed cells, taps and fill left out, in Run 34) and 169.4 um2, 2.35% of the standard-cell area and 0.7 points of utilization. ``scripts/spare_report.py`` reads them off the final DEF (``make compact-spares``). Every row point lies within 11.6 um of a cluster centre and 99% of them within 9.3 um, the worst at the west end of a row under flood bank 2. The report fails on fewer than 80 clusters, a reach over 12 um, fewer than five clusters in a quadrant stretch, or a cluster that is not whole and tied.
 
 ========================= ======== ===== ================================================
 Band                      Clusters Cells Holds
