@@ -6,13 +6,13 @@ Umangite-MRE is delivered as four levels on one outline and one set of pins, and
 Release 1.5: spare cells in the derivative and a metal-only change
 ------------------------------------------------------------------
 
-Release 1.5 replaces release 1.4's layout of ``mre_compact`` by a base with spare cells, inside the same outline and with every pin where release 1.4 put it, and adds ``mre_compact-metal``, the credit-overflow flags of ``STATUS`` bits 10:7 made on that base in metal alone (Umangite-MRE specification, Spare cells of the derivative and Metal-only revision). Release 1.4's layout stays buildable from its release commit. ``mre``, ``mre-revb``, ``mre_1g`` and ``mre_1g-revb`` do not change. The base's configuration is still ``signoff/mre_compact.toml`` and the revision's is ``signoff/mre_compact_metal.toml``, which includes the locked limits of ``mre_compact``. ``make compact`` lays out the base, ``make metal`` makes the revision in ``build/mre_compact_metal``, and ``make compact-checks``, ``make metal-checks`` and ``make metal-equivalence`` run their own checks. Run 33 is the working build and its three attempts at the change, and Run 34 the release run from a clean checkout.
+Release 1.5 replaces release 1.4's layout of ``mre_compact`` by a base with spare cells, inside the same outline and with every pin where release 1.4 put it, and adds ``mre_compact-metal``, the credit-overflow flags of ``STATUS`` bits 10:7 made on that base in metal alone (Umangite-MRE specification, Spare cells of the derivative and Metal-only revision). Release 1.4's layout stays buildable from its release commit. ``mre``, ``mre-revb``, ``mre_1g`` and ``mre_1g-revb`` do not change. The base's configuration is still ``signoff/mre_compact.toml`` and the revision's is ``signoff/mre_compact_metal.toml``, which includes the locked limits of ``mre_compact``. ``make compact`` lays out the base, ``make metal`` makes the revision in ``build/mre_compact_metal``, and ``make compact-checks``, ``make metal-checks`` and ``make metal-equivalence`` run their own checks. Run 33 is the working build and its three attempts at the change, and Run 34 the release run: ``make signoff`` from a clean checkout of commit af889d0, which rebuilt every earlier final DEF byte for byte, signed off and ran the release bars of ``mre``, ``mre-revb``, ``mre_1g``, ``mre_1g-revb`` and ``mre_compact`` (all PASS) in one make call of 184 minutes, and left ``mre_compact-metal`` OPEN.
 
 The base has 83 clusters of fourteen cells and a tie cell, 1,245 cells in all (2.65% of the placed cells, 0.7 points of utilization), placed by the first placement's cell density with at least five beside each quadrant's queue file, their flops on the ungated clock and in the scan chains. It reaches detailed routing with no global-route edge over capacity, where release 1.4 left one, through soft screens along the resolver band's pin faces and a full global route of the repaired netlist. The base's final DEF, ``6d99223d...``, was committed as the revision's start (commit dcde9df) before the patch.
 
 The change maps the patched synthesis's cones onto 201 spares (8 flops and 36 buffers among them) and routes 382 nets on M2 to M7 with every other net held. No cell is added, removed, moved or resized, only M2 to M7 and V1 to V6 change, and timing meets at SS and FF. It is not closed in metal alone after three attempts: 56 pins stay over the 160 ps transition limit (worst 191 ps) and the clock arrivals at some quadrant leaves move by up to 1.727 ps at SS against the 1 ps bound. The two sign-off items are in ``signoff/pending``, the revision goes out as not signed off, and its release bar was not run. The specification says what a base-layer change would need.
 
-Run 33's figures (working build; Run 34 repeats them from a clean checkout):
+Run 33's figures, which Run 34 repeated from a clean checkout of commit af889d0 (same final DEFs, ``6d99223d...`` and ``aa72f8ab...``; the base's sign-off 29 passed with the record, its release bar PASS, the revision OPEN):
 
 ====================================== ============================ ============================= =============================
 Target                                 Limit                        ``mre_compact`` (base)        ``mre_compact-metal``
