@@ -92,11 +92,14 @@ FORCE:
 # A stamp holds the checksums of a stage's inputs (files in $(1), with the
 # database and constraints of the stage before, command in $(2)) and is
 # rewritten only when they change, so a stage runs again when the content of
-# its inputs changes, never for their dates alone.
+# its inputs changes, never for their dates alone. Every make that reaches a
+# stage runs its stamp recipe, and makes of one level can run side by side
+# (make -j, the own checks of make signoff). Each recipe therefore writes a
+# file of its own and renames it over the stamp in one step.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Synthesis
@@ -134,7 +137,7 @@ endif
 
 # Floorplan: outline, pins, scan flops, macros, taps, grid, root clock gates
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) flow/outline.py flow/pins.tcl flow/pin_procs.tcl \
-  flow/macro_procs.tcl flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(LEVEL_INPUTS)
+  flow/macro_procs.tcl flow/scan_replace.tcl flow/scan_procs.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_procs.tcl flow/post_pdn.tcl $(LEVEL_INPUTS)
 $(STAMPS)/floorplan.sha: FORCE | $(LAYOUT_NETLIST)
 	$(call stamp,$(LAYOUT_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
 

@@ -11,6 +11,14 @@ compact: compact-final compact-views
 compact-%: FORCE
 	$(COMPACT_MAKE) $*
 
+# As for the grade, the views wait for the final layout. A make of mre's
+# level first brings mre's synthesis up to date, which the derivative lays
+# out, so that its own call of that synthesis finds nothing to do.
+compact-views: | compact-final
+ifeq ($(MRE_BUILD),$(CURDIR)/build/mre)
+compact-final: | synth
+endif
+
 # Own checks on the derivative's final layout
 # Each check runs even when another fails, and any failure fails the target.
 COMPACT_CHECKS_MAKE = $(COMPACT_MAKE) CHECKS_BUILD=$(CURDIR)/build/checks-compact

@@ -11,6 +11,12 @@ grade: grade-final grade-views
 grade-%: FORCE
 	$(GRADE_MAKE) $*
 
+# Under -j no two makes of the grade may bring the same stage up to date at
+# once, so the final layout and the equivalence wait for the placement, and
+# the views for the final layout.
+grade-final grade-equivalence: | grade-place
+grade-views: | grade-final
+
 # Own checks on the grade's final layout
 # Each check runs even when another fails, and any failure fails the target.
 GRADE_CHECKS_MAKE = $(GRADE_MAKE) CHECKS_BUILD=$(CURDIR)/build/checks-1g CLOCK_SDC=constraints/mre_1g_func.sdc

@@ -16,8 +16,7 @@ GRADE_REVB_LIMIT_PCT = 3
 # The grade's final layout, which the ECO starts from, is made by the grade's
 # own flow.
 ifneq ($(LEVEL),mre_1g)
-$(GRADE_FINAL)/mre.def $(GRADE_FINAL)/mre.odb: FORCE
-	$(GRADE_MAKE) final
+$(GRADE_FINAL)/mre.def $(GRADE_FINAL)/mre.odb: grade-final ;
 endif
 
 # The ECO leaves the scan chains as the grade stitched them, so the grade's

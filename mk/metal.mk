@@ -62,8 +62,12 @@ $(METAL_WORK)/0_start.ok: $(METAL_STAMPS)/start.sha
 	grep ' build/mre_compact/final/mre.def$$' $(METAL_START_SHA) | sha256sum --check --strict
 	touch $@
 
-$(METAL_START)/mre.def:
-	$(METAL_MAKE) compact-final
+# At LEVEL=mre_compact the base's final DEF is the level's own, and the top
+# Makefile's rule makes it. Elsewhere a missing base is made by compact-final,
+# the same target that make signoff builds, so that it runs once.
+ifneq ($(LEVEL),mre_compact)
+$(METAL_START)/mre.def: $(if $(wildcard $(METAL_START)/mre.def),,compact-final) ;
+endif
 
 # Patch: the logic that the base's netlist lacks, from the patched synthesis
 # with its clock gates under the names of the base's synthesis, which the
