@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of a DEF with its spare clusters marked, and the spares that a revision uses."""
+"""Placement picture of a DEF with its spare clusters marked, and the spares and new cells of a revision."""
 
 import argparse
 import os
@@ -55,13 +55,14 @@ def main():
         masters, sites = unit_picture.read_lef_sizes(args.lef_dir)
         scale, die_box, rows, components, _ = unit_picture.read_def(args.def_file)
         used = used_spares(args.base, args.def_file) if args.base else set()
+        base_names = {name for name, *_ in unit_picture.read_def(args.base)[3]} if args.base else None
     except InputError as error:
         print(f"spare_picture: cannot run: {error}", file=sys.stderr)
         sys.exit(2)
     row_boxes = [(x, y, x + count * step, y + round(sites[site][1] * scale)) for site, x, y, count, step in rows]
     core_box = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
                 max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
-    cells, free, taken, macros = [], [], [], []
+    cells, free, taken, added, macros = [], [], [], [], []
     half = round(MARK_UM * scale / 2)
     for name, master, x, y, orientation in components:
         if master not in masters:
@@ -73,6 +74,9 @@ def main():
             macros.append((box, unit_picture.macro_name(name)))
         elif PHYSICAL_CELL.match(master):
             continue
+        elif base_names is not None and name not in base_names:
+            cx, cy = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+            added.append((cx - half, cy - half, cx + half, cy + half))
         elif SPARE.match(name):
             cx, cy = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
             (taken if name in used else free).append((cx - half, cy - half, cx + half, cy + half))
@@ -84,15 +88,19 @@ def main():
     groups = [("other cells", "#c8c8c8", cells), ("spare, free", "#1f77b4", free)]
     if args.base:
         groups.append(("spare, used", "#d62728", taken))
+    if added:
+        groups.append(("new cell", "#2ca02c", added))
     note = [f"{len(free) + len(taken)} spare cells", f"{len(taken)} used"] if args.base else \
         [f"{len(free)} spare cells"]
+    if added:
+        note.append(f"{len(added)} new cells")
     if os.path.exists(args.out):
         os.remove(args.out)
     unit_picture.draw(args.out, args.width, scale, die_box, core_box, groups, macros, note, title="Spare cells")
     if not os.path.isfile(args.out):
         print(f"spare_picture: FAIL, no picture written to {args.out}", file=sys.stderr)
         sys.exit(2)
-    print(f"spare_picture: wrote {args.out}, {len(free) + len(taken)} spares, {len(taken)} used")
+    print(f"spare_picture: wrote {args.out}, {len(free) + len(taken)} spares, {len(taken)} used, {len(added)} new cells")
 
 
 if __name__ == "__main__":

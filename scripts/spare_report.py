@@ -264,13 +264,64 @@ def flop_notes(layout, members):
     return notes
 
 
-def usage(layout, number, member, name):
-    """Inputs off the cluster's tie net, and the pins that the output drives."""
+def spare_state(base, revision, number, member, name):
+    """Left, used or half-wired, with the connections that differ from the base and the faults.
+
+    A gate is left when every input is on the tie net and the output drives
+    nothing, and used when every input is on another net and the output
+    drives a pin. A flop is left when D is tied and QN reaches exactly the
+    pins that it reached in the base, and used when D is on another net and
+    QN reaches every base pin and at least one more. SI, SE and CLK stay on
+    their base nets either way, because the flop is in a scan chain and the
+    clock tree."""
     inputs, output = PINS[MEMBERS[member]]
     tie_net = f"spare_{number}_low"
-    moved = {pin: layout.pins.get((name, pin)) for pin in inputs if layout.pins.get((name, pin)) != tie_net}
-    net, driven = other_pins(layout, name, output) if output else (None, [])
-    return moved, inputs, output, net, driven
+    nets = {pin: revision.pins.get((name, pin)) for pin in inputs}
+    wired = [pin for pin in inputs if nets[pin] not in (tie_net, None)]
+    tied = [pin for pin in inputs if nets[pin] == tie_net]
+    floating = [pin for pin in inputs if nets[pin] is None]
+    faults = [f"{', '.join(floating)} on no net"] if floating else []
+    how = [", ".join(f"{pin} on {nets[pin]}" for pin in wired)] if wired else []
+
+    if MEMBERS[member] == "SDFHx1":
+        _, base_loads = other_pins(base, name, "QN")
+        net, loads = other_pins(revision, name, "QN")
+        new = [load for load in loads if load not in base_loads]
+        lost = [load for load in base_loads if load not in loads]
+        reaches = bool(new)
+        if new:
+            how.append(f"QN reaches {plural(len(new), 'new pin')} on {net}")
+        reach_text = how[-1] if new else "QN reaches no new pin"
+        if lost:
+            faults.append(f"QN no longer reaches {', '.join(f'{cell}/{pin}' for cell, pin in lost[:4])}")
+        for pin in ("SI", "SE", "CLK"):
+            was, now = base.pins.get((name, pin)), revision.pins.get((name, pin))
+            if now != was:
+                faults.append(f"{pin} on {now or 'no net'}, on {was or 'no net'} in the base")
+    else:
+        net, loads = other_pins(revision, name, output)
+        reaches = bool(loads)
+        if loads:
+            how.append(f"{output} drives {plural(len(loads), 'pin')} on {net}")
+        reach_text = how[-1] if loads else f"{output} open"
+
+    if not faults and not wired and not reaches:
+        return "left", how, None
+    if not faults and not tied and reaches:
+        return "used", how, None
+    parts = ([f"{', '.join(wired)} wired"] if wired else []) + ([f"{', '.join(tied)} still tied"] if tied else [])
+    return "half-wired", how, f"{name} is half-wired: " + ", ".join(parts + [reach_text] + faults)
+
+
+def removed_list(path):
+    """Spare names, one a line, with '#' comments."""
+    names = []
+    for number, line in enumerate(read_text(path, "removed list").splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            raise InputError(f"removed list {path}: line {number} not read: {line.strip()}")
+        names += words
+    return names
 
 
 # Report text
@@ -445,68 +496,98 @@ def base_report(args, bands, sizes, sites):
 def revision_report(args, bands, sizes):
     base = read_layout(args.base)
     revision = read_layout(args.def_file)
+    listed = removed_list(args.removed) if args.removed else []
     base_spares, spares = spare_cells(base), spare_cells(revision)
-    clusters = clusters_of(spares)
-    centres = cluster_centres(revision, clusters, sizes)
+    clusters = clusters_of(base_spares)
+    centres = cluster_centres(base, clusters, sizes)
 
-    problems, notes, used = [], [], []
-    missing = sorted(set(base_spares) - set(spares))
+    # Removals and cells that the base lacks
+    problems, notes, used, removed = [], [], [], []
+    for name in dict.fromkeys(listed):
+        if name not in base_spares:
+            problems.append(f"{name} is listed as removed but is not a spare of the base")
+        elif base_spares[name][1] in ("ff0", "ff1"):
+            problems.append(f"{name} is listed as removed, but a spare flop is a clock sink and a scan chain "
+                            f"element and must stay")
+        elif name in spares:
+            problems.append(f"{name} is listed as removed but is still in the revision")
+    missing = sorted(set(base_spares) - set(spares) - set(listed))
     added = sorted(set(spares) - set(base_spares))
     if missing:
-        problems.append(f"{plural(len(missing), 'spare')} of the base missing in the revision: {shown(missing)}")
+        problems.append(f"{plural(len(missing), 'spare')} of the base missing in the revision: {shown(missing)}"
+                        + (f", and not listed in {args.removed}" if args.removed else ""))
     if added:
         problems.append(f"{plural(len(added), 'spare-named cell')} not in the base: {shown(added)}")
 
-    left = {}
+    # Each spare of the base: left, used, half-wired or removed
+    left, used_by_cluster, removed_by_cluster = {}, collections.Counter(), collections.Counter()
     for number, members in clusters.items():
         counts = left[number] = collections.Counter()
         for member, name in sorted(members.items()):
-            if member not in MEMBERS or member == "tie" or name not in base_spares:
+            if member not in MEMBERS:
                 continue
-            master = revision.cells[name][0]
-            if master != base.cells[name][0]:
-                notes.append(f"{name} is {master} in the revision and {base.cells[name][0]} in the base")
-            moved, inputs, output, net, driven = usage(revision, number, member, name)
-            if not moved and not driven:
+            master = base.cells[name][0]
+            if name not in revision.cells:
+                if name in listed:
+                    removed.append([name, short(master), f"spare_{number}", band_of(centres[number], bands)])
+                    removed_by_cluster[number] += member != "tie"
+                    tie_net = f"spare_{number}_low"
+                    if member == "tie" and revision.nets.get(tie_net):
+                        problems.append(f"{name} is removed, but {tie_net} still holds "
+                                        f"{plural(len(revision.nets[tie_net]), 'pin')}")
+                continue
+            if member == "tie":
+                continue
+            if revision.cells[name][0] != master:
+                notes.append(f"{name} is {revision.cells[name][0]} in the revision and {master} in the base")
+            state, how, fault = spare_state(base, revision, number, member, name)
+            if state == "left":
                 counts[short(master)] += 1
                 continue
-            how = []
-            if moved:
-                how.append(", ".join(f"{pin} on {moved[pin] or 'no net'}" for pin in moved))
-            if output:
-                how.append(f"{output} drives {plural(len(driven), 'pin')} on {net}" if driven else f"{output} open")
-            used.append([name, short(master), f"spare_{number}", "; ".join(how)])
-            if output and not driven:
-                tied = [pin for pin in inputs if pin not in moved]
-                if tied:
-                    problems.append(f"{name} is half-wired: {', '.join(moved)} wired, {', '.join(tied)} still tied, "
-                                    f"{output} open")
-                else:
-                    problems.append(f"{name} has every input wired and {output} open")
+            used.append([name, short(master), f"spare_{number}", "; ".join(how) or "none"])
+            used_by_cluster[number] += 1
+            if fault:
+                problems.append(fault)
 
     bands_left = collections.defaultdict(collections.Counter)
     clusters_by_band = collections.Counter()
+    used_by_band, removed_by_band = collections.Counter(), collections.Counter()
     for number, counts in left.items():
         band = band_of(centres[number], bands)
         clusters_by_band[band] += 1
         bands_left[band].update(counts)
+        used_by_band[band] += used_by_cluster[number]
+        removed_by_band[band] += removed_by_cluster[number]
     band_names = [band[0] for band in bands] + (["elsewhere"] if "elsewhere" in clusters_by_band else [])
 
     lines = heading(f"Spares used in {os.path.basename(revision.path)}", "=")
-    lines += [f"{revision.path} is compared with its base {base.path}. A spare gate is used when an input has left "
-              f"its cluster's tie net or its output drives a pin, and a spare flop when D has left the tie net. "
-              f"Tie cells are not counted as spares.", ""]
+    lines += [f"{revision.path} is compared with its base {base.path}, and every spare of the base is left, used or "
+              f"removed. A spare gate is left when each input is on its cluster's tie net and the output drives "
+              f"nothing, and used when each input is on another net and the output drives at least one pin. A spare "
+              f"flop is left when D is on the tie net and QN reaches exactly the pins it reached in the base, and "
+              f"used when D is on another net and QN reaches every base pin and at least one new one. SI, SE and "
+              f"CLK of a flop must stay on their base nets. Any other state is half-wired and fails, as does an "
+              f"input on no net.", "",
+              "A spare may be missing from the revision only when the removed list names it"
+              + (f" ({args.removed})" if args.removed else ", and none was given") + ". Spare flops are clock "
+              "sinks and scan chain elements, so they can never be removed. Tie cells are not counted as spares, "
+              "and a tie cell may only be removed once nothing is left on its net. Clusters are placed in bands "
+              "by their centres in the base.", ""]
     lines += heading("Used spares", "-")
     lines += table(["cell", "master", "cluster", "connections"], used) if used else ["No spare is used.", ""]
+    lines += heading("Removed spares", "-")
+    lines += table(["cell", "master", "cluster", "band"], removed) if removed else ["No spare is removed.", ""]
     lines += heading("Left by cluster", "-")
-    lines += table(["cluster", "band", "left"] + MASTERS[:-1],
+    lines += table(["cluster", "band", "left"] + MASTERS[:-1] + ["used", "removed"],
                    [[f"spare_{number}", band_of(centres[number], bands), sum(counts.values())]
-                    + [counts.get(master, 0) for master in MASTERS[:-1]] for number, counts in left.items()]) \
-        if left else ["The revision has no spare clusters.", ""]
+                    + [counts.get(master, 0) for master in MASTERS[:-1]]
+                    + [used_by_cluster[number], removed_by_cluster[number]] for number, counts in left.items()]) \
+        if left else ["The base has no spare clusters.", ""]
     lines += heading("Left by band", "-")
-    lines += table(["band", "clusters", "left"] + MASTERS[:-1],
+    lines += table(["band", "clusters", "left"] + MASTERS[:-1] + ["used", "removed"],
                    [[band, clusters_by_band.get(band, 0), sum(bands_left[band].values())]
-                    + [bands_left[band].get(master, 0) for master in MASTERS[:-1]] for band in band_names])
+                    + [bands_left[band].get(master, 0) for master in MASTERS[:-1]]
+                    + [used_by_band[band], removed_by_band[band]] for band in band_names])
     lines += heading("Findings", "-")
     lines += listing(problems, "No problems were found.")
     if notes:
@@ -515,6 +596,8 @@ def revision_report(args, bands, sizes):
     remaining = sum(sum(counts.values()) for counts in left.values())
     summary = [f"spare_report: {plural(len(used), 'spare')} used"]
     summary += [f"spare_report: used {row[0]} ({row[1]}, {row[2]}): {row[3]}" for row in used]
+    summary.append(f"spare_report: {plural(len(removed), 'spare')} removed"
+                   + (f": {shown([row[0] for row in removed])}" if removed else ""))
     summary.append(f"spare_report: {plural(remaining, 'spare')} left in {plural(len(left), 'cluster')}")
     summary.append("spare_report: left by band: " + ", ".join(
         f"{band} {sum(bands_left[band].values())}" for band in band_names))
@@ -539,6 +622,8 @@ def main():
     parser.add_argument("--max-reach", type=float, help="largest distance in um from a row to a cluster centre")
     parser.add_argument("--min-band-clusters", nargs=2, action="append", default=[], metavar=("NAME", "N"),
                         help="fewest clusters that the band NAME may hold")
+    parser.add_argument("--removed", metavar="FILE",
+                        help="with --base, the spares that the revision may remove, one name a line")
     parser.add_argument("--lef-dir", help="folder of the cell LEF files, for cell centres and the area share")
     parser.add_argument("--out", help="reStructuredText report to write")
     args = parser.parse_args()
@@ -555,6 +640,8 @@ def main():
     args.min_band_clusters = required
     if args.base and (args.min_clusters is not None or args.max_reach is not None or required):
         parser.error("--min-clusters, --max-reach and --min-band-clusters apply to the base mode only")
+    if args.removed and not args.base:
+        parser.error("--removed applies to the revision mode only")
     if args.min_clusters is None:
         args.min_clusters = 0
 

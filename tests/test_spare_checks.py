@@ -1,8 +1,11 @@
 """The spare-cell and mask checks must fail on their bad inputs in tests/cases and on input they can't read."""
 
+import json
 import os
 import subprocess
 import sys
+
+import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -101,25 +104,84 @@ def revision(def_path, *extra):
     return run("spare_report.py", "--base", case("spare_base.def"), def_path, *BANDS, *extra)
 
 
+def completed(tmp_path):
+    """The revision case with every input of spare_02_aoi0 wired and the used flops' QN on a new pin."""
+    return edited(tmp_path, "spare_revision.def",
+                  ("( spare_02_nor1 B ) ( spare_02_aoi0 A2 ) ( spare_02_aoi0 B1 ) ( spare_02_aoi0 B2 )",
+                   "( spare_02_nor1 B )"),
+                  ("( spare_02_aoi0 A1 ) ( PIN in_a )",
+                   "( spare_02_aoi0 A1 ) ( spare_02_aoi0 A2 ) ( spare_02_aoi0 B1 ) ( spare_02_aoi0 B2 ) ( PIN in_a )"),
+                  ("( spare_01_ff0 SI ) + USE", "( spare_01_ff0 SI ) ( u_core.state_reg SI ) + USE"),
+                  ("( spare_02_ff1 SI ) + USE", "( spare_02_ff1 SI ) ( u_core.state_reg SE ) + USE"))
+
+
 def test_revision_names_used_spares(tmp_path):
     report = tmp_path / "revision.rst"
-    result = revision(case("spare_revision.def"), "--out", str(report))
+    result = revision(completed(tmp_path), "--out", str(report))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "spare_report: 4 spares used" in result.stdout
-    assert "used spare_00_ff1 (SDFHx1, spare_00): D on out_y" in result.stdout
+    assert "used spare_00_ff1 (SDFHx1, spare_00): D on out_y; QN reaches 1 new pin on scan_2" in result.stdout
     assert "used spare_01_nand0 (NAND2x1, spare_01): A on _n2_, B on _n1_; Y drives 1 pin on eco_fix" \
         in result.stdout
-    assert "used spare_02_aoi0 (AOI22x1, spare_02): A1 on in_a; Y drives 1 pin on eco_aoi" in result.stdout
+    assert "used spare_02_aoi0 (AOI22x1, spare_02): A1 on in_a, A2 on in_a, B1 on in_a, B2 on in_a; " \
+        "Y drives 1 pin on eco_aoi" in result.stdout
+    assert "spare_report: 0 spares removed" in result.stdout
     assert "38 spares left in 3 clusters" in result.stdout
     assert "left by band: west 13, east 25" in result.stdout
     text = report.read_text()
-    assert "spare_01  east  13    2       2      1      1        2       2        1        0        1       1" in text
+    assert "spare_01  east  13    2       2      1      1        2       2        1        0        1       1" \
+           "       1     0" in text
 
 
-def test_half_wired_spare_fails():
+def test_partly_wired_spares_fail():
+    result = revision(case("spare_revision.def"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "spare_00_ff1 is half-wired: D wired, QN reaches no new pin" in result.stdout
+    assert "spare_02_aoi0 is half-wired: A1 wired, A2, B1, B2 still tied, Y drives 1 pin on eco_aoi" in result.stdout
+
+
+def test_half_wired_spare_fails(tmp_path):
     result = revision(case("spare_half_wired.def"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "spare_01_nor0 is half-wired: A wired, B still tied, Y open" in result.stdout
+    nand = edited(tmp_path, "spare_base.def",
+                  ("( spare_01_nand0 A ) ( spare_01_nand0 B )", "( spare_01_nand0 B )"),
+                  ("- _n2_ ( _101_ Y )", "- _n2_ ( spare_01_nand0 A ) ( _101_ Y )"),
+                  ("( spare_00_xor Y ) + USE", "( spare_00_xor Y ) ( _103_ B ) + USE"))
+    result = revision(nand)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "spare_report: spare_01_nand0 is half-wired: A wired, B still tied, Y open" in result.stdout
+    assert "spare_report: spare_00_xor is half-wired: A, B still tied, Y drives 1 pin on spare_00_xor_y" \
+        in result.stdout
+
+
+def test_removed_spares(tmp_path):
+    without = edited(tmp_path, "spare_base.def",
+                     ("    - spare_01_inv1 INVx1_ASAP7_75t_R + PLACED ( 16902 1620 ) FS ;\n", ""),
+                     ("COMPONENTS 54 ;", "COMPONENTS 53 ;"),
+                     ("( spare_01_inv1 A ) ", ""))
+    result = revision(without)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "spare_report: 1 spare of the base missing in the revision: spare_01_inv1" in result.stdout
+
+    listed = tmp_path / "removed.txt"
+    listed.write_text("# under the new cell\nspare_01_inv1\n\n")
+    report = tmp_path / "removed.rst"
+    result = revision(without, "--removed", str(listed), "--out", str(report))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare_report: 1 spare removed: spare_01_inv1" in result.stdout
+    assert "spare_01_inv1  INVx1   spare_01  east" in report.read_text()
+
+    listed.write_text("spare_01_inv0\nspare_00_ff0  # a flop\n")
+    result = revision(without, "--removed", str(listed))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"missing in the revision: spare_01_inv1, and not listed in {listed}" in result.stdout
+    assert "spare_01_inv0 is listed as removed but is still in the revision" in result.stdout
+    assert "spare_00_ff0 is listed as removed, but a spare flop is a clock sink" in result.stdout
+
+    result = revision(without, "--removed", str(tmp_path / "none.txt"))
+    assert result.returncode == 2
+    assert "none.txt: No such file or directory" in result.stderr
 
 
 def test_missing_and_extra_spares_fail(tmp_path):
@@ -191,3 +253,93 @@ def test_unreadable_wiring_exits_2(tmp_path):
     result = masks(case("mask_m3_moved.def"), "--expect-same", "M10")
     assert result.returncode == 2
     assert "no layer M10" in result.stderr
+
+
+# New cells of a base-layer revision: one buffer added on ROW_6_1, a filler taken out
+NEW_BUFFER = "    - eco_flag_buf BUFx2_ASAP7_75t_R + PLACED ( 10800 2700 ) FS ;\n"
+
+
+def with_new_cell(tmp_path, *changes):
+    return edited(tmp_path, "spare_base.def",
+                  ("    - FILLER_0_1 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 1134 1080 ) FS ;\n", NEW_BUFFER),
+                  *changes)
+
+
+def assignment(tmp_path, new_cells, removed=()):
+    path = tmp_path / "assign.json"
+    path.write_text(json.dumps({"new_cells": list(new_cells), "removed": list(removed)}))
+    return str(path)
+
+
+BUFFER_ENTRY = {"name": "eco_flag_buf", "master": "BUFx2_ASAP7_75t_R", "reason": "drives the overflow flag"}
+
+
+def new_cells(revision_def, assign, *extra):
+    return run("new_cells.py", case("spare_base.def"), revision_def, "--assignment", assign, "--lef-dir", LEF_DIR,
+               *extra)
+
+
+def test_new_cell_passes(tmp_path):
+    report = tmp_path / "new_cells.rst"
+    result = new_cells(with_new_cell(tmp_path), assignment(tmp_path, [BUFFER_ENTRY]), "--max-changes", "1",
+                       "--out", str(report))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "new_cells: 1 cell added, 0 removed, 1 of 1 changes" in result.stdout
+    assert "new_cells: fill and decap cells: 0 added, 1 removed, 0 moved or resized" in result.stdout
+    assert "eco_flag_buf  BUFx2_ASAP7_75t_R  10.800  2.700  ROW_6_1  180   drives the overflow flag" \
+        in report.read_text()
+
+
+def test_moved_cell_fails(tmp_path):
+    moved = with_new_cell(tmp_path, ("_101_ NAND2x1_ASAP7_75t_R + PLACED ( 6480 4320 )",
+                                     "_101_ NAND2x1_ASAP7_75t_R + PLACED ( 6534 4320 )"))
+    result = new_cells(moved, assignment(tmp_path, [BUFFER_ENTRY]), "--max-changes", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "new_cells: _101_ moved from (6.480, 4.320) FS to (6.534, 4.320) FS" in result.stdout
+
+
+def test_new_cell_without_reason_fails(tmp_path):
+    result = new_cells(with_new_cell(tmp_path), assignment(tmp_path, [dict(BUFFER_ENTRY, reason=" ")]),
+                       "--max-changes", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "new_cells: eco_flag_buf is new and has no reason in the assignment" in result.stdout
+    result = new_cells(with_new_cell(tmp_path), assignment(tmp_path, []), "--max-changes", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "eco_flag_buf (BUFx2_ASAP7_75t_R) is new, but the assignment does not list it" in result.stdout
+
+
+def test_changes_over_budget_fail(tmp_path):
+    removed = with_new_cell(tmp_path, ("    - _102_ INVx1_ASAP7_75t_R + PLACED ( 16200 4320 ) FS ;\n", ""),
+                            ("COMPONENTS 54 ;", "COMPONENTS 53 ;"))
+    result = new_cells(removed, assignment(tmp_path, [BUFFER_ENTRY], [{"name": "_102_", "reason": "folded"}]),
+                       "--max-changes", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "new_cells: 1 cell added and 1 removed, 2 changes where at most 1 are allowed" in result.stdout
+    result = new_cells(removed, assignment(tmp_path, [BUFFER_ENTRY]), "--max-changes", "2")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "_102_ (INVx1_ASAP7_75t_R) is removed, but the assignment's removed list does not name it" \
+        in result.stdout
+
+
+def test_new_cell_off_grid_or_overlapping_fails(tmp_path):
+    off = with_new_cell(tmp_path, (NEW_BUFFER, NEW_BUFFER.replace("10800 2700", "10810 2700")))
+    result = new_cells(off, assignment(tmp_path, [BUFFER_ENTRY]), "--max-changes", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "eco_flag_buf is off the site grid: x 10.810 um is off the site grid of row ROW_6_1" in result.stdout
+    over = with_new_cell(tmp_path, (NEW_BUFFER, NEW_BUFFER.replace("10800 2700", "17334 2700")))
+    result = new_cells(over, assignment(tmp_path, [BUFFER_ENTRY, dict(BUFFER_ENTRY, name="eco_spare")]),
+                       "--max-changes", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "new_cells: eco_flag_buf overlaps _103_" in result.stdout
+    assert "eco_spare is a new cell of the assignment, but the revision has no such cell" in result.stdout
+
+
+def test_new_cells_unreadable_inputs_exit_2(tmp_path):
+    result = new_cells(with_new_cell(tmp_path), str(tmp_path / "none.json"), "--max-changes", "1")
+    assert result.returncode == 2
+    assert "none.json: No such file or directory" in result.stderr
+    broken = tmp_path / "broken.json"
+    broken.write_text('{"new_cells": [{"name": "eco_flag_buf"')
+    result = new_cells(with_new_cell(tmp_path), str(broken), "--max-changes", "1")
+    assert result.returncode == 2
+    assert "broken.json: not read" in result.stderr
