@@ -52,6 +52,9 @@ LEVEL_CTS_INPUTS =
 endif
 SHIFT_SDC = constraints/mre_shift.sdc
 PYTHON ?= python3
+# The machine's Python with the layout module, for the GDS comparison
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 include tools/tools.mk
@@ -65,6 +68,7 @@ include mk/grade.mk
 include mk/grade_revb.mk
 include mk/compact.mk
 include mk/metal.mk
+include mk/revision.mk
 include mk/histogram.mk
 
 RESULTS = $(MRE_BUILD)/orfs/results/asap7/mre/base

@@ -1114,3 +1114,30 @@ Layers changed                     M8, V8, M9 none               M2 to M7 and V1
 ================================== ============================= ==========================================
 
 Two limits are not met in metal alone, and the revision goes out as not signed off (signoff/pending). The transition misses are on base flops' outputs in the quadrant band, whose nearest free spares and buffers lie beyond reach, and on the STATUS decode net, which gains four loads. The flops give only QN, so each port's term takes an OAI22 or a NOR2 of the two counter outputs, not an AOI22 as planned, and a quadrant stretch holds only five to seven OAI22 for its eight pairs of terms. The clock arrival misses are at the quadrant clocks' leaves in the quadrant band, where the change's new wires run beside leaf wires: the clock wiring is unchanged and held, and the coupling of the new neighbours moves the leaves' arrival by up to 1.7 ps at SS. Wider spacing of the new wires (five times the rule) cut the pins over 1 ps to 104 but left the largest change at 1.75 ps and cost 22 ps of setup, so it was not kept. A base-layer change would close both: two more clusters in each quadrant stretch, or clusters with a second buffer and a second OAI22, for the transitions, and the change's term gates sitting in the clusters next to the counters, off the leaf wiring, for the arrivals.
+
+Base-layer revision
+~~~~~~~~~~~~~~~~~~~
+
+``mre_compact-eco`` (release 1.6) carries the same change as the metal-only revision, the credit-overflow flags of ``STATUS`` bits 10:7, and is allowed to add cells in the base layers. It starts from the signed-off base's final database, not from the metal-only revision, and reuses that revision's patched synthesis, patch and mapped cone. ``mk/revision.mk`` holds its stages.
+
+Metal alone fell short in Run 33 for want of cells in the right place. The port terms need an OAI22 or a NOR2 each, since the scan flops give only QN, and a quadrant stretch holds only five to seven OAI22 for its eight pairs of terms, so most terms were split into two-input gates on spares up to 12 um from the counters. The counters' QN outputs, drive 1, then carried those far branches, and the stretches ran out of buffers to put at their taps. That left 56 pins over the 160 ps transition limit. Every base net that gained a load was also routed anew, which is one of the causes of the clock-arrival shift (see The clock arrivals below).
+
+What may change:
+
+* A gate of the mapped cone goes on a free spare of its master, or of a substitute, as in the metal-only revision, where one stands within reach. A term gate that reads base nets must stand within 4 um of their taps.
+* Where no spare serves, the gate is a new cell of the same master in the regular flavour. A term gate then goes at the centre of the smallest circle round the taps that it reads, so that it stands beside its counters.
+* A base net whose new load lies more than 10 um from its tap gets a new buffer (``BUFx2``, drive 2 to 4 allowed) beside the tap, and a base net with three or more new loads gets one for all of them. The ``STATUS`` decode net is such a net, with four new loads.
+* Runs of new nets get buffers every 22 um from a drive-1 gate or flop and every 25 um from a buffer, on free spare buffers within 12 um of their place and otherwise as new cells.
+* New cells go on free sites found by query of the rows, taps, blockages, placed cells and clock wiring on M1 and M2, within 6 um of the spot given (12 or 24 um where the rows there are full). Fill and decap under them are removed, and the finish step fills the rest.
+* No existing cell is moved or resized. An unused spare gate may be removed only where its band has no free site, never a spare flop, which is a clock sink and a chain element, and each removal is named in ``eco/revision_removed.txt``.
+* No spare is half-used. A spare is either wired into the change, with every input on a signal net and its output loaded, or left whole and tied.
+* Repair may add only buffers, each for a named net.
+
+Added and removed cells together stay within 0.2% of the base's 46,965 placed cells, 93 cells, and the new-cell report names each with its master, site and reason. The 10 um and 22 um figures follow from the kit's tables at SS: a drive-1 output (``SDFHx1`` QN, ``OAI22x1``, ``NOR2x1``) adds about 14 ps of transition per fF, so 22 um of new wire and a gate input keep a new gate's output near 90 ps, and 10 um is about 2 fF on a counter output that already drives its base loads.
+
+A base-layer revision changes the front-end masks under the new cells (active, gate, diffusion contacts and implants), V0 and M1 with the cells' own shapes, and the metal and via masks of the new and changed wiring. The changed layers are read from a flat layer-by-layer XOR of the revision's GDS against the base's, cells included, since a DEF shows no cell shapes. M8, V8 and M9 carry only the supply grid and must not change.
+
+The clock arrivals
+~~~~~~~~~~~~~~~~~~
+
+Every clock pin must arrive within 1 ps of the base at SS and at FF, the bound of releases 1.1, 1.3 and 1.5. The check runs on the route's own extraction after the first route, ahead of any repair, and after each repair round, and once more on the final layout in the own checks.

@@ -31,14 +31,23 @@ set branch_session [expr { $wired != 0 }]
 set wanted [dict size $free]
 
 # Held nets
-# Data nets with wire over a new cell stay free.
+# Data nets with wire over a new cell stay free. New cells go by the name
+# pattern in MRE_ECO2_NEW_CELLS, release 1.1's by default.
+# MRE_ECO2_ACCESS_LEVELS frees the wires of that many more layers above a
+# new cell's pins, so that its pins have access from above.
+set new_cells eco2_*
+if { [info exists ::env(MRE_ECO2_NEW_CELLS)] } { set new_cells $::env(MRE_ECO2_NEW_CELLS) }
+set access_levels 0
+if { [info exists ::env(MRE_ECO2_ACCESS_LEVELS)] } { set access_levels $::env(MRE_ECO2_ACCESS_LEVELS) }
 set boxes {}
 foreach inst [$block getInsts] {
-  if { ![string match eco2_* [$inst getName]] } { continue }
+  if { ![string match $new_cells [$inst getName]] } { continue }
   set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [eco2_top_level [$inst getMaster]] [$inst getName]]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [expr { [eco2_top_level [$inst getMaster]] + $access_levels }] [$inst getName]]
 }
 set held [eco2_hold_nets free $boxes $branch_session]
+
 eco2_write_lines $::env(MRE_ECO2_OUT_DEF).free [dict keys $free]
 set clocks [llength [lsearch -all -inline -exact [lmap net $held { $net getSigType }] CLOCK]]
 puts "eco2_route: [llength $held] nets held as special nets, $clocks of them clock nets; $wanted nets to route,\
@@ -118,6 +127,13 @@ puts "eco2_route: [llength $apart] nets routed anew and kept apart from other wi
 global_route -verbose
 detailed_route -output_drc $::env(MRE_ECO2_OUT_DEF).drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+# The router may stop after its first pass where many new pins crowd one
+# place, and says that a further call goes on from its wires.
+for { set call 2 } { $violations != 0 && $call <= 4 } { incr call } {
+  puts "eco2_route: $violations violations, detailed route call $call"
+  detailed_route -output_drc $::env(MRE_ECO2_OUT_DEF).drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 puts "eco2_route: $violations violations after routing"
 if { $violations != 0 } { error "eco2_route: $violations routing violations left" }
 

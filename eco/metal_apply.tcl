@@ -56,9 +56,45 @@ proc metal_reconnect { name pin from to } {
   move_pin $inst $pin [net_named $to]
 }
 
+# New cells of a base-layer revision, on free sites found by query of the
+# rows, taps, blockages and placed cells, nearest the spot that the
+# assignment gives (um). Fill and decap under a new cell are taken out; the
+# finish step fills what is left.
+set added {}
+set fill_removed 0
+proc metal_add { name master spot pins } {
+  if { ![info exists ::env(MRE_METAL_NEW_REACH)] } { error "metal_apply: new cell $name in a metal-only change" }
+  set cell [$::db findMaster $master]
+  if { $cell eq "NULL" } { error "metal_apply: no master $master for $name" }
+  if { [eco2_inst $name] ne "NULL" } { error "metal_apply: $name is in the base already" }
+  if { ![info exists ::eco2_rows] } { eco2_index_rows }
+  # The search widens to twice and four times the reach where the rows
+  # near the spot are full, as beside the macros. A new cell stays clear of
+  # clock wiring on its pins' layer and the one above, where its pins are
+  # reached and where a new wire would couple to the clock.
+  lassign $spot x y
+  set found {}
+  foreach scale { 1 2 4 } {
+    set found [eco2_find_spot [expr { round($x * $::dbu) }] [expr { round($y * $::dbu) }] [$cell getWidth] \
+      [expr { round($scale * $::env(MRE_METAL_NEW_REACH) * $::dbu) }] [expr { [eco2_top_level $cell] + 1 }]]
+    if { [llength $found] } { break }
+  }
+  if { ![llength $found] } { error "metal_apply: no free site for $name within [expr { 4 * $::env(MRE_METAL_NEW_REACH) }] um of $spot" }
+  set inst [odb::dbInst_create $::block $cell $name]
+  incr ::fill_removed [eco2_take_spot $inst $found]
+  foreach { pin net } $pins {
+    move_pin $inst $pin [net_named $net]
+  }
+  lassign $found fx fy
+  puts "metal_apply: $name [$cell getName] at ([eco2_um $fx], [eco2_um $fy]) for a spot at ($x, $y)"
+  lappend ::added $name
+}
+
 set used {}
 source $::env(MRE_METAL_ASSIGN)
-if { [llength [$block getInsts]] != $cells_before } { error "metal_apply: the cell count changed" }
+if { [llength [$block getInsts]] != $cells_before + [llength $added] - $fill_removed } {
+  error "metal_apply: the cell count changed by more than the new cells and the fill under them"
+}
 
 # Nets to route
 # Every changed net is routed anew with every other net held. A net that
@@ -89,6 +125,7 @@ eco2_write_lines $stem.nets $routed
 eco2_write_lines $stem.branches [lmap name $branches { expr { $name in $routed ? $name : [continue] } }]
 eco2_write_lines $stem.used $used
 eco2_write_lines $stem.wide [lmap name $wide { expr { $name in $routed ? $name : [continue] } }]
-puts "metal_apply: [llength $used] spares used, [array size created] new nets, [llength $routed] nets to route anew"
+puts "metal_apply: [llength $used] spares used, [array size created] new nets, [llength $routed] nets to route anew\
+  [expr { [llength $added] ? "; [llength $added] new cells, $fill_removed fill and decap cells taken out" : "" }]"
 write_def $stem.def.new
 file rename -force $stem.def.new $stem.def

@@ -392,6 +392,45 @@ def assign(args):
                               else dict(node["pins"]))
         chosen[key] = item
 
+    # Base-layer revision: a new cell of the gate's master on free sites
+    # near the spot, which the apply step finds by query of the rows.
+    new_cells = []
+
+    def add_new(key, master, spot, reason, net=None):
+        if not args.new_cells:
+            fail(f"no free spare for {key} ({master}) and new cells are not allowed")
+        if len(new_cells) >= args.max_new:
+            fail(f"{key} would be new cell {len(new_cells) + 1}, over the budget of {args.max_new}")
+        name = f"{args.new_prefix}{len(new_cells):02d}"
+        node = nodes[key]
+        node["spare"], node["spare_master"], node["new"] = name, master, True
+        node["spare_pins"] = dict(node["pins"])
+        chosen[key] = (name, spot[0], spot[1])
+        new_cells.append({"name": name, "master": master + SUFFIX, "reason": reason, "net": net, "key": key})
+
+    # Centre of the smallest circle round the taps of the base nets that a
+    # gate reads (nearest the given spot), so that the farthest tap is as
+    # near as it can be
+    def tap_centre(key, spot):
+        points = sorted({tap(net, spot)[1] for net in nodes[key]["pins"].values() if net in base_inputs and taps(net)})
+        if not points:
+            return spot
+        candidates = [points[0]]
+        for first in range(len(points)):
+            for second in range(first + 1, len(points)):
+                (ax, ay), (bx, by) = points[first], points[second]
+                candidates.append(((ax + bx) / 2, (ay + by) / 2))
+                for third in range(second + 1, len(points)):
+                    cx, cy = points[third]
+                    determinant = 2 * (ax * (by - cy) + bx * (cy - ay) + cx * (ay - by))
+                    if abs(determinant) > 1e-9:
+                        ux = ((ax * ax + ay * ay) * (by - cy) + (bx * bx + by * by) * (cy - ay)
+                              + (cx * cx + cy * cy) * (ay - by)) / determinant
+                        uy = ((ax * ax + ay * ay) * (cx - bx) + (bx * bx + by * by) * (ax - cx)
+                              + (cx * cx + cy * cy) * (bx - ax)) / determinant
+                        candidates.append((ux, uy))
+        return min(candidates, key=lambda centre: (max(math.dist(centre, point) for point in points), centre))
+
     # A flop drives weakly, so the buffer of its own cluster is kept for the
     # start of its run.
     reserved = {}
@@ -425,6 +464,20 @@ def assign(args):
         spot = target(key)
         found = nearest(node["master"], spot)
         reads_base = any(net in base_inputs for net in node["pins"].values())
+        if args.new_cells and found is not None and reads_base:
+            # A term gate must stand beside the counters that it reads.
+            spare_spot = found[1][1:]
+            if any(math.dist(tap(net, spare_spot)[1], spare_spot) > args.new_reach
+                   for net in node["pins"].values() if net in base_inputs and taps(net)):
+                found = None
+        if args.new_cells and (found is None or (reads_base and found[0] > args.reach)):
+            where = tap_centre(key, spot) if reads_base else spot
+            reason = (f"{node['master']} term beside the base nets it reads; no spare of its kind or a substitute "
+                      f"within {args.new_reach:g} um of their taps" if reads_base else
+                      f"{node['master']} with no free spare of its kind or a substitute left")
+            add_new(key, node["master"], where, reason)
+            relax(10)
+            continue
         if (found is None or (reads_base and found[0] > args.reach)) and node["master"] in SPLITS:
             # Split the gate; its parts take its place in the cone.
             for net in nets_of(key):
@@ -512,11 +565,19 @@ def assign(args):
                 if stage == 1 and driver in reserved:
                     free["BUFx2"].append(reserved.pop(driver))
                     found = (0.0, free["BUFx2"][-1], "BUFx2", None)
-                if not found or found[0] > args.buffer_reach:
-                    print(f"spare_map: no spare buffer within {args.buffer_reach} um of stage {stage} of {net}")
-                    continue
                 key = f"buf:{net}:{stage}"
                 out = f"{net}_b{stage}"
+                if not found or found[0] > args.buffer_reach:
+                    if not args.new_cells:
+                        print(f"spare_map: no spare buffer within {args.buffer_reach} um of stage {stage} of {net}")
+                        continue
+                    nodes[key] = {"kind": "gate", "master": args.new_buffer, "name": key, "pins": {"A": previous},
+                                  "output": out}
+                    add_new(key, args.new_buffer, spot, f"stage {stage} of the {length:.0f} um run of {{net}}; "
+                            f"no free spare buffer within {args.buffer_reach:g} um", net)
+                    previous = out
+                    added += 1
+                    continue
                 nodes[key] = {"kind": "gate", "master": "BUFx2", "name": key, "pins": {"A": previous}, "output": out}
                 take(key, found[1], "BUFx2", None)
                 previous = out
@@ -553,8 +614,35 @@ def assign(args):
                 found = taps(net) and tap(net, chosen[key][1:])
                 if found and math.dist(found[1], chosen[key][1:]) > args.isolate_um:
                     far_reads[(found[0], found[1])].append((key, pin))
+    if args.new_cells:
+        # A base net that feeds several new gates gets one buffer beside its
+        # tap for all of them (the STATUS decode net and its four new loads).
+        loads = defaultdict(list)
+        for key in list(chosen):
+            node = nodes[key]
+            for pin, net in node["spare_pins"].items():
+                if plain(net) in pins and node["kind"] == "gate" and taps(net):
+                    loads[net].append((key, pin))
+        for net, reads in loads.items():
+            if len(reads) >= args.group_loads:
+                found = tap(net, place_of(reads[0][0]))
+                for group in far_reads.values():
+                    group[:] = [read for read in group if read not in reads]
+                far_reads[(found[0], found[1])] = list(reads)
     for (net, spot), reads in sorted(far_reads.items()):
         found = nearest("BUFx2", spot)
+        if args.new_cells and (not found or found[0] > args.isolate_um):
+            key = f"iso:{net}"
+            out = f"metal_iso_{isolated}"
+            nodes[key] = {"kind": "gate", "master": args.new_buffer, "name": key, "pins": {"A": net}, "output": out}
+            add_new(key, args.new_buffer, spot, f"buffer at the tap of {{net}} for {len(reads)} new loads "
+                    f"up to {max(math.dist(spot, place_of(reader)) for reader, _ in reads):.1f} um away; "
+                    f"no free spare buffer within {args.isolate_um:g} um", net)
+            members[out] = {key} | {reader for reader, _ in reads}
+            for reader, pin in reads:
+                nodes[reader]["spare_pins"][pin] = out
+            isolated += 1
+            continue
         if not found or found[0] > args.reach:
             # No buffer near: each far reader moves to a free spare of its
             # own kind beside the tap, if there is one.
@@ -600,11 +688,19 @@ def assign(args):
                 return spare_net + net[len(register):]
         if plain(net) in pins:
             return net
-        return "metal_" + re.sub(r"^(eco2_|metal_)", "", net)
+        return args.net_prefix + re.sub(r"^(eco2_|metal_)", "", net)
 
-    uses = []
+    uses, additions = [], []
     for key in chosen:
         node = nodes[key]
+        if node.get("new"):
+            entry = next(entry for entry in new_cells if entry["key"] == key)
+            connection = {pin: final(net) for pin, net in node["spare_pins"].items()}
+            connection["Y"] = final(node["output"])
+            additions.append({"name": node["spare"], "master": entry["master"], "at": list(chosen[key][1:]),
+                              "pins": connection, "gate": node["name"],
+                              "reason": entry["reason"].format(net=final(entry["net"]) if entry["net"] else "")})
+            continue
         connection = {pin: final(net) for pin, net in node["spare_pins"].items()}
         if node["kind"] == "gate":
             connection["Y"] = final(node["output"])
@@ -625,6 +721,8 @@ def assign(args):
     result = {"generator": "eco/spare_map.py", "patch": args.patch, "base_def": args.base_def, "registers": registers,
               "uses": uses,
               "reconnect": reconnect, "splits": splits, "buffers": buffers}
+    if args.new_cells:
+        result.update({"new_cells": additions, "removed": []})
     with open(args.out, "w") as handle:
         json.dump(result, handle, indent=1)
     with open(args.tcl, "w") as handle:
@@ -632,6 +730,10 @@ def assign(args):
         for use in uses:
             pairs = " ".join(f"{{{pin}}} {{{net}}}" for pin, net in sorted(use["pins"].items()))
             handle.write(f"metal_use {{{use['spare']}}} {{{pairs}}}\n")
+        for cell in additions:
+            pairs = " ".join(f"{{{pin}}} {{{net}}}" for pin, net in sorted(cell["pins"].items()))
+            handle.write(f"metal_add {{{cell['name']}}} {{{cell['master']}}} {{{cell['at'][0]:.3f} {cell['at'][1]:.3f}}} "
+                         f"{{{pairs}}}\n")
         for entry in reconnect:
             handle.write(f"metal_reconnect {{{entry['instance']}}} {{{entry['pin']}}} {{{entry['from']}}} {{{entry['to']}}}\n")
 
@@ -640,10 +742,13 @@ def assign(args):
         counts[short(use["master"])] += 1
     print(f"spare_map: {len(uses)} spares used ({', '.join(f'{n} {m}' for m, n in sorted(counts.items()))}), "
           f"{splits} gates split, {isolated} buffers at base taps, {buffers} buffers on long runs, "
-          f"{tapped} pins on buffered copies of base nets")
+          f"{tapped} pins on buffered copies of base nets" + (f", {len(additions)} new cells" if args.new_cells else ""))
     for use in uses:
         what = use.get("register") or f"{use['gate']} as {short(use['as'])}"
         print(f"spare_map:   {use['spare']:18} {short(use['master']):8} at ({use['at'][0]:6.1f}, {use['at'][1]:6.1f}) for {what}")
+    for cell in additions:
+        print(f"spare_map:   {cell['name']:18} {short(cell['master']):8} at ({cell['at'][0]:6.1f}, {cell['at'][1]:6.1f}) new: "
+              f"{cell['reason']}")
 
 
 def main():
@@ -684,6 +789,16 @@ def main():
                        help="farthest a spare buffer may stand from its place on a long run, um")
     place.add_argument("--isolate-um", type=float, default=8.0,
                        help="distance from a base net's tap beyond which the far pins get a spare buffer, um")
+    place.add_argument("--new-cells", action="store_true",
+                       help="base-layer revision: new cells where no spare serves")
+    place.add_argument("--max-new", type=int, default=0, help="most new cells")
+    place.add_argument("--new-reach", type=float, default=4.0,
+                       help="farthest a term gate may stand from the taps of the base nets it reads, um")
+    place.add_argument("--new-buffer", default="BUFx2", help="master of new buffers")
+    place.add_argument("--new-prefix", default="eco_cell_", help="name prefix of new cells")
+    place.add_argument("--group-loads", type=int, default=3,
+                       help="new loads of one base net from which they get a buffer beside its tap")
+    place.add_argument("--net-prefix", default="metal_", help="name prefix of new nets")
     args = parser.parse_args()
     try:
         {"cone": write_cone, "sdc": write_sdc, "assign": assign}[args.command](args)

@@ -1,7 +1,8 @@
 # What CI runs on every landing
 CI_OUT = build/ci
 
-.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-signoff-metal ci-model
+.PHONY: ci ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-signoff-metal ci-signoff-revision \
+  ci-model
 
 ci-signoff:
 	rm -rf $(CI_OUT)/signoff
@@ -29,10 +30,16 @@ ci-signoff-metal: metal-source
 	signoff run signoff/mre_compact_metal.toml --only lock,design,bench --out $(CI_OUT)/signoff_metal
 	$(PYTHON) -m pytest -q build/mre_compact_metal/source/model
 
+# The base-layer revision reads the same patched copy: its lock and design
+# checks
+ci-signoff-revision: metal-source
+	rm -rf $(CI_OUT)/signoff_revision
+	signoff run signoff/mre_compact_eco.toml --only lock,design --out $(CI_OUT)/signoff_revision
+
 ci-model:
 	$(PYTHON) -m pytest -q model tests
 
-ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-signoff-metal ci-model
+ci: ci-signoff ci-signoff-grade ci-signoff-grade-revb ci-signoff-compact ci-signoff-metal ci-signoff-revision ci-model
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equivalence

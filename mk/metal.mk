@@ -150,35 +150,42 @@ $(METAL_STAMPS)/final.sha: FORCE | $(METAL_WORK)/4_route.def
 	$(call metal_stage,$(METAL_WORK)/4_route.def $(METAL_FINAL_INPUTS),$(METAL_ORFS))
 
 $(METAL_FINAL)/mre.def: $(METAL_STAMPS)/final.sha
-	$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_finish.tcl RUN_LOG_NAME_STEM=metal_5_finish \
-	  MRE_ECO2_IN_DEF=$(METAL_WORK)/4_route.def > /dev/null 2>&1 || { tail -30 $(METAL_LOGS)/metal_5_finish.log; exit 1; }
-	grep -h '^eco2_finish:' $(METAL_LOGS)/metal_5_finish.log
-	$(METAL_ORFS) do-gds > $(METAL_LOGS)/6_gds.log 2>&1 || { tail -30 $(METAL_LOGS)/6_gds.log; exit 1; }
-	rm -rf $(METAL_FINAL)
-	mkdir -p $(METAL_FINAL)
-	cp $(METAL_RESULTS)/6_final.odb $(METAL_FINAL)/mre.odb
-	cp $(METAL_RESULTS)/6_final.v $(METAL_FINAL)/mre.v
-	cp $(METAL_RESULTS)/6_final.sdc $(METAL_FINAL)/mre.sdc
-	cp $(METAL_RESULTS)/6_final.gds $(METAL_FINAL)/mre.gds
+	$(call revision_finish,$(METAL_ORFS),$(METAL_RESULTS),$(METAL_LOGS),$(METAL_FINAL),$(METAL_WORK)/4_route.def,metal)
+
+# The finish of a revision of the derivative: $(1) the session command,
+# $(2) its results and $(3) its logs, $(4) the final folder, $(5) the routed
+# DEF, $(6) the log name of the finish step
+define revision_finish
+	$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco2_finish.tcl RUN_LOG_NAME_STEM=$(6)_5_finish \
+	  MRE_ECO2_IN_DEF=$(5) > /dev/null 2>&1 || { tail -30 $(3)/$(6)_5_finish.log; exit 1; }
+	grep -h '^eco2_finish:' $(3)/$(6)_5_finish.log
+	$(1) do-gds > $(3)/6_gds.log 2>&1 || { tail -30 $(3)/6_gds.log; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp $(2)/6_final.odb $(4)/mre.odb
+	cp $(2)/6_final.v $(4)/mre.v
+	cp $(2)/6_final.sdc $(4)/mre.sdc
+	cp $(2)/6_final.gds $(4)/mre.gds
 	for corner in $(METAL_CORNERS); do \
-	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$corner CORNERS=$$corner \
-	    MRE_SPEF=$(METAL_FINAL)/mre_$$corner.spef > /dev/null 2>&1 || { tail -30 $(METAL_LOGS)/spef_$$corner.log; exit 1; }; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$corner CORNERS=$$corner \
+	    MRE_SPEF=$(4)/mre_$$corner.spef > /dev/null 2>&1 || { tail -30 $(3)/spef_$$corner.log; exit 1; }; \
 	  for mode in func shift; do \
 	    sdc=$$([ $$mode = func ] && echo $(METAL_FUNC_SDC) || echo $(METAL_SHIFT_SDC)); \
-	    $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner CORNERS=$$corner \
-	      MRE_SPEF=$(METAL_FINAL)/mre_$$corner.spef MRE_MODE_SDC=$(CURDIR)/$$sdc \
-	      MRE_TIMING_REPORT=$(METAL_FINAL)/timing_$${mode}_$$corner.rpt > /dev/null 2>&1 \
-	      || { tail -30 $(METAL_LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
-	    grep -h '^Timing\|^worst slack\|^tns' $(METAL_LOGS)/timing_$${mode}_$$corner.log | paste -sd ' '; \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner CORNERS=$$corner \
+	      MRE_SPEF=$(4)/mre_$$corner.spef MRE_MODE_SDC=$(CURDIR)/$$sdc \
+	      MRE_TIMING_REPORT=$(4)/timing_$${mode}_$$corner.rpt > /dev/null 2>&1 \
+	      || { tail -30 $(3)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h '^Timing\|^worst slack\|^tns' $(3)/timing_$${mode}_$$corner.log | paste -sd ' '; \
 	  done; \
 	done
-	$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_func_typ CORNERS=typ \
-	  MRE_SPEF=$(METAL_FINAL)/mre_slow.spef MRE_MODE_SDC=$(CURDIR)/$(METAL_FUNC_SDC) \
-	  MRE_TIMING_REPORT=$(METAL_FINAL)/timing_func_typ.rpt > /dev/null 2>&1 || { tail -30 $(METAL_LOGS)/timing_func_typ.log; exit 1; }
-	grep -h '^worst clock pin slew' $(METAL_LOGS)/timing_func_typ.log
-	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(METAL_RESULTS)/6_final.def MRE_PICTURE_STEM=$(METAL_FINAL)/mre MRE_PICTURE_ROUTED=1 \
-	  $(METAL_PICTURE) flow/picture.tcl > $(METAL_FINAL)/picture.log 2>&1 || { tail -20 $(METAL_FINAL)/picture.log; exit 1; }
-	cp $(METAL_RESULTS)/6_final.def $@
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_func_typ CORNERS=typ \
+	  MRE_SPEF=$(4)/mre_slow.spef MRE_MODE_SDC=$(CURDIR)/$(METAL_FUNC_SDC) \
+	  MRE_TIMING_REPORT=$(4)/timing_func_typ.rpt > /dev/null 2>&1 || { tail -30 $(3)/timing_func_typ.log; exit 1; }
+	grep -h '^worst clock pin slew' $(3)/timing_func_typ.log
+	PLATFORM_DIR=$(PLATFORM_DIR) MRE_PICTURE_DEF=$(2)/6_final.def MRE_PICTURE_STEM=$(4)/mre MRE_PICTURE_ROUTED=1 \
+	  $(METAL_PICTURE) flow/picture.tcl > $(4)/picture.log 2>&1 || { tail -20 $(4)/picture.log; exit 1; }
+	cp $(2)/6_final.def $@
+endef
 
 # Hand-off views, as the base's
 $(METAL_STAMPS)/views.sha: FORCE | $(METAL_FINAL)/mre.def
@@ -186,20 +193,26 @@ $(METAL_STAMPS)/views.sha: FORCE | $(METAL_FINAL)/mre.def
 	  $(METAL_FUNC_SDC) $(METAL_SHIFT_SDC) flow/views.tcl,$(METAL_ORFS))
 
 $(METAL_BUILD)/views/mre.lef: $(METAL_STAMPS)/views.sha
-	rm -rf $(METAL_BUILD)/views $(METAL_BUILD)/views_work
-	mkdir -p $(METAL_BUILD)/views $(METAL_BUILD)/views_work
-	cp $(METAL_FINAL)/mre.gds $(METAL_FINAL)/mre.v $(foreach corner,$(METAL_CORNERS),$(METAL_FINAL)/mre_$(corner).spef) \
-	  $(METAL_BUILD)/views/
-	cp $(METAL_FUNC_SDC) $(METAL_BUILD)/views/mre_func.sdc
-	cp $(METAL_SHIFT_SDC) $(METAL_BUILD)/views/mre_shift.sdc
-	grep -v '^set_driving_cell' $(METAL_FUNC_SDC) > $(METAL_BUILD)/views_work/mre_model.sdc
+	$(call revision_views,$(METAL_ORFS),$(METAL_BUILD),$(METAL_FINAL),$(METAL_LOGS))
+
+# Hand-off views of a revision: $(1) the session command, $(2) its build
+# folder, $(3) the final folder, $(4) the logs
+define revision_views
+	rm -rf $(2)/views $(2)/views_work
+	mkdir -p $(2)/views $(2)/views_work
+	cp $(3)/mre.gds $(3)/mre.v $(foreach corner,$(METAL_CORNERS),$(3)/mre_$(corner).spef) \
+	  $(2)/views/
+	cp $(METAL_FUNC_SDC) $(2)/views/mre_func.sdc
+	cp $(METAL_SHIFT_SDC) $(2)/views/mre_shift.sdc
+	grep -v '^set_driving_cell' $(METAL_FUNC_SDC) > $(2)/views_work/mre_model.sdc
 	first=1; for corner in $(METAL_CORNERS); do \
-	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    MRE_VIEWS=$(METAL_BUILD)/views MRE_MODEL_SDC=$(METAL_BUILD)/views_work/mre_model.sdc MRE_VIEWS_LEF=$$first \
-	    > /dev/null 2>&1 || { tail -30 $(METAL_LOGS)/views_$$corner.log; exit 1; }; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    MRE_VIEWS=$(2)/views MRE_MODEL_SDC=$(2)/views_work/mre_model.sdc MRE_VIEWS_LEF=$$first \
+	    > /dev/null 2>&1 || { tail -30 $(4)/views_$$corner.log; exit 1; }; \
 	  first=0; \
 	done
-	ls $(METAL_BUILD)/views
+	ls $(2)/views
+endef
 
 metal-views: $(METAL_BUILD)/views/mre.lef
 
@@ -207,7 +220,8 @@ metal-views: $(METAL_BUILD)/views/mre.lef
 # No cell added, moved, resized or removed; every clock pin's arrival within
 # 1 ps of the base's at SS and FF, with the clock cells where they were; the
 # spares used by name and what is left; the layers whose wiring changed,
-# with M8, V8 and M9 held to none; scan shift through the eight chains,
+# with M8, V8 and M9 held to none, from the DEF wiring and from a flat XOR
+# of the two GDS files; scan shift through the eight chains,
 # which the used spare flops already belong to; four-state reset, SLVT
 # share, idle power and the clock report on the revision. Each check runs
 # even when another fails, and any failure fails the target.
@@ -226,6 +240,8 @@ metal-checks: $(METAL_FINAL)/mre.def
 	  --lef-dir $(PLATFORM_DIR)/lef --out $(METAL_CHECKS_BUILD)/spares.rst || status=1; \
 	$(PYTHON) scripts/mask_diff.py $(METAL_START)/mre.def $(METAL_FINAL)/mre.def --expect-same M8 V8 M9 \
 	  > $(METAL_CHECKS_BUILD)/masks.txt 2>&1 || status=1; cat $(METAL_CHECKS_BUILD)/masks.txt; \
+	$(PYTHON_EXE) scripts/gds_xor.py $(METAL_START)/mre.gds $(METAL_FINAL)/mre.gds --expect-same M8 V8 M9 \
+	  --out $(METAL_CHECKS_BUILD)/layers.rst || status=1; \
 	$(METAL_CHECKS_MAKE) xcheck vt-share scan-shift XCHECK_NETLIST=$(METAL_FINAL)/mre.v VT_DESIGN=$(METAL_FINAL)/mre.def \
 	  SCAN_NETLIST=$(METAL_FINAL)/mre.v SCAN_CHAINS=$(CURDIR)/build/mre_compact/scan/chains.json || status=1; \
 	$(METAL_CHECKS_MAKE) idle-power POWER_NETLIST=$(METAL_FINAL)/mre.v POWER_CORNER=SS \

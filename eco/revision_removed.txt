@@ -1,0 +1,1 @@
+# Spare gates removed from the base to free sites for new cells, one a line
