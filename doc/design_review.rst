@@ -177,3 +177,18 @@ The plan was reviewed twice, apart from its writing, by working concrete cases t
      - medium
      - The changed nets are routed in a scratch session with every other net held as a special net and spliced in, as revision B's route stage does, and every clock pin's arrival is compared with the base at SS and FF within 1 ps.
      - ``make metal-checks``: clock wiring unchanged, arrivals within 0.771 ps at FF but up to 1.727 ps at SS from the coupling of new wires beside quadrant leaves (Run 33): open
+   * - L1
+     - The metal-only revision's arrival shift (1.727 ps at SS) comes from wiring that a plan starting from its database would keep.
+     - high
+     - The base-layer revision starts from the base's final database and reruns the assignment with new cells allowed. The cause was read on the metal-only revision's SPEF first: parallel runs one track from clock wires on the same layer, two levels above the leaves, from new nets and from base nets routed anew (Run 35). New cells sit beside the counters that they read and off clock wiring on their pins' layer and the one above, and every clock pin's arrival is checked after the first route and on the final layout.
+     - Run 35's cause record; the revision's check after its first route (0.681 ps SS, 0.323 ps FF) and ``make revision-checks`` on its final layout (0.702 ps SS, 0.346 ps FF, Run 36)
+   * - L2
+     - A new gate taking over a spare substitute's term leaves a double driver or a half-wired spare, and small spares free too few sites for a new cell.
+     - high
+     - Each gate of the cone goes either on one spare or on one new cell, never both. A spare is used with every input on a signal net and its output loaded, or left whole and tied. Removals are of unused spare gates only, named in ``eco/revision_removed.txt``, and count with the added cells against 0.2% of the base's cells.
+     - ``scripts/spare_report.py`` on the revision (77 used, 1,085 left, none removed or half-wired, Run 36); it fails on a NAND2 with one input rewired and the other tied, and on a removed spare that is not listed (``tests/test_spare_checks.py``)
+   * - L3
+     - The layer check reads DEF wiring only, so new cells' front-end, V0 and M1 shapes go unlisted.
+     - medium
+     - The changed layers come from a flat layer-by-layer XOR of the two GDS files, standard cells included, run on both revisions.
+     - ``scripts/gds_xor.py`` in ``make revision-checks`` and on the metal-only revision (Run 36): M1, V0 and every front-end layer unchanged in the metal-only revision, changed in the base-layer one; M8, V8 and M9 unchanged in both

@@ -170,7 +170,14 @@ From release 1.5 the derivative's layout (``mre_compact``) carries 83 spare clus
 
 A change uses spares as follows. The patched RTL is synthesized, ``eco/find_patch.py`` finds the cells and registers that the base lacks, and ``mk/metal.mk`` maps them onto the cluster masters, puts each on a free spare near its connections, rewires the spares and routes the changed nets on M2 to M7 with every other net held. No cell moves, so the base layers (front end to M1) stay as taped out. What is left after the first change is listed per cluster and band by ``make metal-checks`` (``build/checks-metal/spares.rst``). In Run 33, 961 of 1,162 spares are left, but the quadrant stretches keep only 37 to 61 each and few buffers, so a second change in the egress quadrants will find the spares near the counters mostly taken.
 
-The first change, the credit-overflow flags of ``STATUS`` bits 10:7, is the level ``mre_compact-metal``. It changes the metal and via layers M2 to M7 and V1 to V6, and no other mask. Its timing meets at SS and FF, but 56 pins stay over the 160 ps transition limit and the clock arrivals at some quadrant leaves move by up to 1.7 ps at SS, so it is released as not signed off. A chip that takes it must either accept those two items with its own margins or take a base-layer change with more spares beside the quadrant counters (Umangite-MRE specification, Metal-only revision). Its views are in ``build/mre_compact_metal/views/`` (``make metal-views``), with the same files as the base's.
+The first change, the credit-overflow flags of ``STATUS`` bits 10:7, is the level ``mre_compact-metal``. It changes the metal and via layers M2 to M7 and V1 to V6, and no other mask. Its timing meets at SS and FF, but 56 pins stay over the 160 ps transition limit and the clock arrivals at some quadrant leaves move by up to 1.7 ps at SS, so it is released as not signed off. A chip that takes it must accept those two items with its own margins, or take the base-layer revision of release 1.6 below, which is signed off. Its views are in ``build/mre_compact_metal/views/`` (``make metal-views``), with the same files as the base's.
+
+Base-layer revision
+-------------------
+
+Release 1.6 makes the same change, the credit-overflow flags of ``STATUS`` bits 10:7, as the level ``mre_compact-eco``, a base-layer revision of the derivative that may add cells (Umangite-MRE specification, Base-layer revision). It starts from the signed-off base, keeps the base's outline, pins, clock tree and supply grid, and moves and resizes no cell. Of the change's logic, 77 spares (8 flops among them) take what they can serve within reach, and 66 new cells of the regular flavour do the rest: the 43 term and decode gates that stand beside the quadrant counters and the table engine's read data, 16 buffers at the taps of counter outputs and of the ``STATUS`` decode net, and 7 buffers on the new registers' runs to the table engine. No spare is removed, and 1,085 are left for later changes (Run 36), 61 to 88 in each quadrant stretch. ``make revision-checks`` names every new cell with its site and reason (``build/checks-revision/new_cells.rst``) and lists the spares left by cluster and band (``build/checks-revision/spares.rst``).
+
+A base-layer revision needs new masks for every layer that the new cells and the new wiring touch. The flat XOR of the revision's GDS against the base's (``build/checks-revision/layers.rst``) lists them: the front-end layers under the new cells (Gate, GCut, Active, LIG, LISD, SDT and the LVT layer, where fill of the low-threshold flavour was replaced), V0, M1, M2 to M7 and V1 to V6. The wells, fins, implants, V7, M8, V8 and M9 are unchanged. The metal-only revision, by the same XOR, changes only M2 to M7 and V1 to V6. The revision's timing, pins and budgets are the base's, and its views are in ``build/mre_compact_eco/views/`` (``make revision-views``), with the same files as the base's.
 
 Hand-off views
 --------------

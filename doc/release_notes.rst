@@ -1,7 +1,42 @@
 Release notes
 =============
 
-Umangite-MRE is delivered as four levels on one outline and one set of pins, and a fifth on a smaller outline. ``mre`` is the base revision at 900 MHz and ``mre_1g`` the chip's faster grade at 1 GHz. Each has a revision B (``mre-revb`` and ``mre_1g-revb``) for revision B of the top-level floorplan, which raises the request input delay to 590 ps and moves egress link 3 to the south edge with a 555 ps budget. Revision B is an I/O ECO on the routed layout of its base level. ``mre_compact`` is the base revision laid out anew in 80% of its area for a cost-reduced derivative of the chip, and from release 1.5 it carries spare cells, on which ``mre_compact-metal`` makes a functional change in metal alone. The releases are listed newest first, and every figure names the run that made it. The overview (Umangite-MRE) gathers the latest figures of every level in one table.
+Umangite-MRE is delivered as four levels on one outline and one set of pins, and a fifth on a smaller outline. ``mre`` is the base revision at 900 MHz and ``mre_1g`` the chip's faster grade at 1 GHz. Each has a revision B (``mre-revb`` and ``mre_1g-revb``) for revision B of the top-level floorplan, which raises the request input delay to 590 ps and moves egress link 3 to the south edge with a 555 ps budget. Revision B is an I/O ECO on the routed layout of its base level. ``mre_compact`` is the base revision laid out anew in 80% of its area for a cost-reduced derivative of the chip, and from release 1.5 it carries spare cells, on which ``mre_compact-metal`` makes a functional change in metal alone. ``mre_compact-eco`` makes the same change as a base-layer revision (release 1.6). The releases are listed newest first, and every figure names the run that made it. The overview (Umangite-MRE) gathers the latest figures of every level in one table.
+
+Release 1.6: the credit-overflow change as a base-layer revision
+----------------------------------------------------------------
+
+Release 1.6 adds ``mre_compact-eco``, the credit-overflow flags of ``STATUS`` bits 10:7 on the signed-off base of the derivative, with new cells in the base layers where no spare serves (Umangite-MRE specification, Base-layer revision). The other six levels do not change, and ``mre_compact-metal`` stays in the release as it was, open, with its pending rows and figures. The revision's configuration is ``signoff/mre_compact_eco.toml``, which includes the locked limits of ``mre_compact``. ``make revision`` makes it in ``build/mre_compact_eco`` from the metal-only revision's patched synthesis and mapped cone, and ``make revision-checks`` and ``make revision-equivalence`` run its own checks. Run 35 found the cause of the metal-only revision's clock-arrival shift on that revision's files, and Run 36 is the working build.
+
+Of the change's logic, 77 spares take what they serve within reach, and 66 new cells of the regular flavour do the rest: 31 OAI22 terms, 6 NOR2, 4 NOR3, a NAND2 and an inverter beside the counters and in the table engine's read data, 16 BUFx2 at the taps of counter outputs and of the ``STATUS`` decode net, and 7 BUFx2 on the new registers' runs to the table engine. No spare is removed and none is half-used, no cell is moved or resized, and 364 nets are routed with every other net held. The clock arrival check after the first route read 0.681 ps at SS and 0.323 ps at FF, so no repair round was needed.
+
+Run 36's figures, in the working build:
+
+====================================== ============================ ==============================================
+Target                                 Limit                        ``mre_compact-eco``
+====================================== ============================ ==============================================
+Sign-off                               SIGNOFF PASS                 PASS (29 passed, the record written after)
+Outline and pins                       as the base, frozen          unchanged: die 139.32 x 180.90 um, 532 pins
+Setup slack, SS with 5% OCV            >= 0                         +65.0 ps; into the four flags +267.1 to
+                                                                    +321.6 ps (flow's timer)
+Hold slack, SS and FF                  >= 0                         +32.8 ps, +10.5 ps
+SLVT, idle power, IR per rail          35%, 15%, 3%                 0%, 12.34%, 2.73% and 1.98%
+Data transition, SS; fanout            <= 160 ps; 32                142.1 ps; 32
+Clock transition (own report)          <= 85 ps                     63.4 ps at SS, tree frozen
+Clock pin arrivals against the base    within 1 ps at SS and FF     0.702 ps SS, 0.346 ps FF
+Cells added plus removed               <= 93 (0.2% of 46,965)       66 added, 0 removed; 0 moved, 0 resized
+Layers changed (GDS XOR)               M8, V8, M9 unchanged         front end under the new cells, V0, M1,
+                                                                    M2 to M7, V1 to V6
+Latency and rates                      10; 1.0, 2.0, 1.0            9; 1.0002, 2.0001, 1.0
+Function and equivalence               proved                       eqcheck, ``equiv``, ``rtl``; patched bench;
+                                                                    scan 8 of 8 chains; four-state reset
+====================================== ============================ ==============================================
+
+Open in release 1.6:
+
+- The clock check after the route compares the route with the base as both are extracted from DEF. An extraction read from DEF timed the base's own clock up to 10 ps apart at SS from the final step's extraction of the same wiring, with every net's capacitance equal, and the cause was not looked into. The final own check compares the two final extractions.
+- A try at keeping new wires two tracks off every clock wire with routing obstructions left 98,831 router violations against the held wires of other nets, so the revision relies on where its new cells stand (Run 35).
+- The spare flops still raise idle power to 12.34% of full load (release 1.5).
 
 Release 1.5: spare cells in the derivative and a metal-only change
 ------------------------------------------------------------------

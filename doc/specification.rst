@@ -1042,20 +1042,20 @@ Clusters
 
 A cluster holds fourteen cells of the regular flavour at drive 1 or 2 and a tie cell. The masters are the kinds that control logic needs most: a pair of each two-input gate, the two complex gates that make a two-level AND-OR or OR-AND of four inputs, a three-input gate, an XOR for counters and compares, inverters, a buffer for long wires and two scan flops.
 
-=================== ===== =============================================================
-Master              Cells Use
-=================== ===== =============================================================
-``SDFHx1``          2     registers, on the ungated core clock and in the scan chains
-``INVx1``           2     inversions, repeaters
-``BUFx2``           1     long wires
-``NAND2x1``         2     two-input logic
-``NOR2x1``          2     two-input logic
-``AOI22x1``         2     AND-OR of four inputs, or a NOR2 with its inputs doubled
-``OAI22x1``         1     OR-AND of four inputs, or a NAND2 with its inputs doubled
-``NAND3x1``/``NOR3x1`` 1  alternately, from one cluster to the next
-``XOR2x2``          1     parity, compares
-``TIELOx1``         1     holds every gate input and flop data pin of the cluster low
-=================== ===== =============================================================
+====================== ===== =============================================================
+Master                 Cells Use
+====================== ===== =============================================================
+``SDFHx1``             2     registers, on the ungated core clock and in the scan chains
+``INVx1``              2     inversions, repeaters
+``BUFx2``              1     long wires
+``NAND2x1``            2     two-input logic
+``NOR2x1``             2     two-input logic
+``AOI22x1``            2     AND-OR of four inputs, or a NOR2 with its inputs doubled
+``OAI22x1``            1     OR-AND of four inputs, or a NAND2 with its inputs doubled
+``NAND3x1``/``NOR3x1`` 1     alternately, from one cluster to the next
+``XOR2x2``             1     parity, compares
+``TIELOx1``            1     holds every gate input and flop data pin of the cluster low
+====================== ===== =============================================================
 
 A cluster takes 7.56 um of row in three stacked rows of about 2.7 um, the flops with the small gates in the first two and the buffer with the wider gates in the third. Gate outputs are left open and the gates are do-not-touch, so that repair leaves them alone. The flops are not do-not-touch, because the tree builder stops on such a flop. Their clock pins are on the ungated core clock ``clk``, so the tree is built and balanced with them as leaf sinks, and their scan pins join the eight chains like any other flop, with the data input tied low. A change that uses a spare flop therefore adds no clock sink and no chain element.
 

@@ -122,6 +122,30 @@ mre_compact,setup_slack_ns,0.065275
 mre_compact,synth_cells,34309
 mre_compact,timed_endpoints,48800
 mre_compact,wire_length_um,358530
+mre_compact-eco,bench_copy_rate,2.0001
+mre_compact-eco,bench_copy_rate_random,1.9998
+mre_compact-eco,bench_first_copy_latency,9
+mre_compact-eco,bench_idle_end_ns,90077
+mre_compact-eco,bench_idle_start_ns,86744
+mre_compact-eco,bench_load_end_ns,24594.7
+mre_compact-eco,bench_load_start_ns,19083
+mre_compact-eco,bench_node_rate,1
+mre_compact-eco,bench_node_rate_blocked,0.9804
+mre_compact-eco,bench_request_rate,1.0002
+mre_compact-eco,bench_request_rate_blocked,1.0002
+mre_compact-eco,cell_area_um2,7221.66
+mre_compact-eco,core_area_um2,23838.3
+mre_compact-eco,die_area_um2,25203
+mre_compact-eco,excepted_endpoints,194
+mre_compact-eco,exceptions,8
+mre_compact-eco,hold_slack_ns,0.010468
+mre_compact-eco,max_delays_ns,1.111
+mre_compact-eco,period_ns,1.111
+mre_compact-eco,power_mw,78.0717
+mre_compact-eco,setup_slack_ns,0.065008
+mre_compact-eco,synth_cells,34746
+mre_compact-eco,timed_endpoints,48816
+mre_compact-eco,wire_length_um,362030
 mre_compact-metal,bench_copy_rate,2.0001
 mre_compact-metal,bench_copy_rate_random,1.9998
 mre_compact-metal,bench_first_copy_latency,9
