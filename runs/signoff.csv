@@ -142,6 +142,7 @@ mre_compact-eco,hold_slack_ns,0.010468
 mre_compact-eco,max_delays_ns,1.111
 mre_compact-eco,period_ns,1.111
 mre_compact-eco,power_mw,78.0717
+mre_compact-eco,revision_changed_cells,66
 mre_compact-eco,setup_slack_ns,0.065008
 mre_compact-eco,synth_cells,34746
 mre_compact-eco,timed_endpoints,48816
