@@ -6,16 +6,16 @@ Umangite-MRE is delivered as four levels on one outline and one set of pins, and
 Release 1.6: the credit-overflow change as a base-layer revision
 ----------------------------------------------------------------
 
-Release 1.6 adds ``mre_compact-eco``, the credit-overflow flags of ``STATUS`` bits 10:7 on the signed-off base of the derivative, with new cells in the base layers where no spare serves (Umangite-MRE specification, Base-layer revision). The other six levels do not change, and ``mre_compact-metal`` stays in the release as it was, open, with its pending rows and figures. The revision's configuration is ``signoff/mre_compact_eco.toml``, which includes the locked limits of ``mre_compact``. ``make revision`` makes it in ``build/mre_compact_eco`` from the metal-only revision's patched synthesis and mapped cone, and ``make revision-checks`` and ``make revision-equivalence`` run its own checks. Run 35 found the cause of the metal-only revision's clock-arrival shift on that revision's files, and Run 36 is the working build.
+Release 1.6 adds ``mre_compact-eco``, the credit-overflow flags of ``STATUS`` bits 10:7 on the signed-off base of the derivative, with new cells in the base layers where no spare serves (Umangite-MRE specification, Base-layer revision). The other six levels do not change, and ``mre_compact-metal`` stays in the release as it was, open, with its pending rows and figures. The revision's configuration is ``signoff/mre_compact_eco.toml``, which includes the locked limits of ``mre_compact``. ``make revision`` makes it in ``build/mre_compact_eco`` from the metal-only revision's patched synthesis and mapped cone, and ``make revision-checks`` and ``make revision-equivalence`` run its own checks. Run 35 found the cause of the metal-only revision's clock-arrival shift on that revision's files, Run 36 is the working build, and Run 37 the release run. Run 37's ``make signoff`` in a fresh clone of commit 9918c63 rebuilt every earlier final DEF byte for byte and the revision's as in Run 36 (``4fcae06f...``), signed off ``mre`` and ``mre-revb`` and passed the revision's own checks, but its whole run of the revision failed the record check on one figure that Run 36 had not recorded. The call was stopped, since a second one would not have ended in the session, and after the figure was added (commit 0f339f3) one ``make release-bars`` call in the same clone passed the release bars of all six signed-off levels. The release was therefore not made in one make call. CI (``bash .ci/run``) passed on commit 9918c63 in a fresh clone with an empty ``HOME`` in 16 min 18 s, with the machine's 15 cores to itself.
 
 Of the change's logic, 77 spares take what they serve within reach, and 66 new cells of the regular flavour do the rest: 31 OAI22 terms, 6 NOR2, 4 NOR3, a NAND2 and an inverter beside the counters and in the table engine's read data, 16 BUFx2 at the taps of counter outputs and of the ``STATUS`` decode net, and 7 BUFx2 on the new registers' runs to the table engine. No spare is removed and none is half-used, no cell is moved or resized, and 364 nets are routed with every other net held. The clock arrival check after the first route read 0.681 ps at SS and 0.323 ps at FF, so no repair round was needed.
 
-Run 36's figures, in the working build:
+Run 36's figures, in the working build, which Run 37 repeated from a clean checkout:
 
 ====================================== ============================ ==============================================
 Target                                 Limit                        ``mre_compact-eco``
 ====================================== ============================ ==============================================
-Sign-off                               SIGNOFF PASS                 PASS (29 passed, the record written after)
+Sign-off                               SIGNOFF PASS                 PASS; release bar PASS in Run 37
 Outline and pins                       as the base, frozen          unchanged: die 139.32 x 180.90 um, 532 pins
 Setup slack, SS with 5% OCV            >= 0                         +65.0 ps; into the four flags +267.1 to
                                                                     +321.6 ps (flow's timer)
@@ -34,6 +34,7 @@ Function and equivalence               proved                       eqcheck, ``e
 
 Open in release 1.6:
 
+- The release run (Run 37) did not lay out, sign off and pass the release bars of every level in one ``make signoff``: its whole run of ``mre_compact-eco`` failed ``record`` on the goal figure ``revision_changed_cells``, the call was stopped, and the release bars ran in a second call after the figure was recorded. The whole runs of ``mre_1g``, ``mre_1g-revb``, ``mre_compact`` and ``mre_compact-metal`` and the own checks of the levels before 1.6 were not rerun from that checkout (their final DEFs are Run 34's, byte for byte). ``make signoff``'s three lanes of 5 threads took twice Run 34's time for each run, so two lanes of 7 threads would serve better; this was not changed after the release run.
 - The clock check after the route compares the route with the base as both are extracted from DEF. An extraction read from DEF timed the base's own clock up to 10 ps apart at SS from the final step's extraction of the same wiring, with every net's capacitance equal, and the cause was not looked into. The final own check compares the two final extractions.
 - A try at keeping new wires two tracks off every clock wire with routing obstructions left 98,831 router violations against the held wires of other nets, so the revision relies on where its new cells stand (Run 35).
 - The spare flops still raise idle power to 12.34% of full load (release 1.5).
