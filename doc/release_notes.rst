@@ -28,7 +28,7 @@ Cells added plus removed               <= 93 (0.2% of 46,965)       66 added, 0 
 Layers changed (GDS XOR)               M8, V8, M9 unchanged         front end under the new cells, V0, M1,
                                                                     M2 to M7, V1 to V6
 Latency and rates                      10; 1.0, 2.0, 1.0            9; 1.0002, 2.0001, 1.0
-Function and equivalence               proved                       eqcheck, ``equiv``, ``rtl``; patched bench;
+Function and equivalence               proved                       checker, ``equiv``, ``rtl``; patched bench;
                                                                     scan 8 of 8 chains; four-state reset
 ====================================== ============================ ==============================================
 
@@ -66,7 +66,7 @@ Global route before detailed routing   no overflow                  none        
 Spares                                 about 80 clusters, 2%        83 clusters, 2.65% of cells   201 used, 961 left
 Cells changed                          0 in the revision            n/a                           0 of 46,965
 Clock arrivals against the base        within 1 ps at SS and FF     n/a                           1.727 ps SS (open), 0.771 FF
-Equivalence                            proved                       eqcheck, ``equiv``, ``rtl``   eqcheck, ``equiv``, ``rtl``
+Equivalence                            proved                       checker, ``equiv``, ``rtl``   checker, ``equiv``, ``rtl``
 ====================================== ============================ ============================= =============================
 
 Open in release 1.5:

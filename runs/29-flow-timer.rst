@@ -1,7 +1,7 @@
 Run 29: the flow's timer against OpenROAD's on one clock-gating check
 =====================================================================
 
-On ``mre_1g-revb`` the flow's final timing report read link 3's credit check into ``clockgate$_207`` at +2.7 ps, OpenROAD's timer (``scripts/budgets.tcl``) read +15.9 ps on the same DEF and SPEF, and sign-off +24.0 ps (Run 27). The compact derivative is judged at placement and global route with the flow's timer, so the 13 ps between the two timers was traced first. The run used Run 28's ``mre_1g-revb`` layout (final DEF ``3d850f39...``, ``mre_slow.spef``) and ``eco/constraints/mre_1g_revb_func.sdc`` in sessions of laypnr (the flow's timer) and of OpenROAD, in a scratch folder outside the repository.
+On ``mre_1g-revb`` the flow's final timing report read link 3's credit check into ``clockgate$_207`` at +2.7 ps, OpenROAD's timer (``scripts/budgets.tcl``) read +15.9 ps on the same DEF and SPEF, and sign-off +24.0 ps (Run 27). The compact derivative is judged at placement and global route with the flow's timer, so the 13 ps between the two timers was traced first. The run used Run 28's ``mre_1g-revb`` layout (final DEF ``3d850f39...``, ``mre_slow.spef``) and ``eco/constraints/mre_1g_revb_func.sdc`` in sessions of the layout tool (the flow's timer) and of OpenROAD, in a scratch folder outside the repository.
 
 Cause
 -----
@@ -15,11 +15,11 @@ Both paths have the same data delays, capture clock, setup time (48.8 ps), uncer
 =========================================== ============================= ==========
 Session                                     Reference pin at ``read_sdc`` Slack (ps)
 =========================================== ============================= ==========
-laypnr, the flow's order (SDC, RC, SPEF)    ``u_resolver.queue[129]``     +2.7
+Layout tool, flow's order (SDC, RC, SPEF)   ``u_resolver.queue[129]``     +2.7
 OpenROAD, the flow's order                  ``u_resolver.queue[129]``     +2.7
 OpenROAD, ``scripts/budgets.tcl`` (SPEF     ``u_walker.context_bucket``   +15.9
 first)                                      ``[5][1]``
-laypnr, RC and SPEF before the SDC          ``u_walker.node_word[29]``    +16.2
+Layout tool, RC and SPEF before the SDC     ``u_walker.node_word[29]``    +16.2
 =========================================== ============================= ==========
 
 The two timers agree within 0.3 ps in either order. The 0.3 ps left with the SPEF first is a tie: their means differ by 0.05 ps, so each picks another register 0.0003 ps from its mean.
@@ -32,6 +32,6 @@ No setting of the timers is involved, only the order of the script. ``flow/timin
 Not settled
 -----------
 
-- On outputs the two timers still differ by more than the reference pin: with the SPEF first, laypnr reads ``eg3_valid`` at +107.6 ps with the pin's early arrival and 13.9 ps of CRPR, and OpenROAD at +154.1 ps with its late arrival and no CRPR. Which of the two sign-off follows was not checked; its setup report lists no output path of link 3.
+- On outputs the two timers still differ by more than the reference pin: with the SPEF first, the layout tool reads ``eg3_valid`` at +107.6 ps with the pin's early arrival and 13.9 ps of CRPR, and OpenROAD at +154.1 ps with its late arrival and no CRPR. Which of the two sign-off follows was not checked; its setup report lists no output path of link 3.
 - The layout stages read the constraints at their own stage, on the parasitics of that stage, and were not traced: their reference pins can differ from the final ones by a few picoseconds too.
 - The other levels' fast, typical and shift reports were not rerun.

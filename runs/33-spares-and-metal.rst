@@ -1,5 +1,5 @@
 Run 33: spare cells in the compact derivative and the credit-overflow change in metal alone
-==========================================================================================
+===========================================================================================
 
 This run covers the working build of release 1.5: the derivative laid out with spare clusters until its global route had no edge over capacity, the base signed off and its final DEF hash committed (commit dcde9df, ``6d99223d...``), and then the credit-overflow change made on it in metal alone, through three attempts at the mapping and assignment. Layouts ran at 8 threads, the revision's sessions at 4, and sign-off at 7 or 8.
 
@@ -43,7 +43,7 @@ Placed cells (sign-off)          45,486                  46,965, of which 1,245 
 Cell area                        7,002.2 um2             7,214.2 um2
 ================================ ======================= =====================================================
 
-Every own check of release 1.4 passed on the base (``make compact-checks``, ``make compact-equivalence``): xcheck on the RTL and the final netlist, the scan shift through all eight chains (1,117 and 1,118 flops), SLVT 0%, the clock report (63.4 ps worst clock transition at SS), the macro clock slack, the floorplan check, the pin checks against the base revision's 1.1 DEF and against release 1.4's pins (532 pins, 0 changes), the spare report (83 clusters, reach 11.59 um, 99% within 9.25 um, at least five clusters in every quadrant stretch) and eqcheck EQUIVALENT. On release 1.4's DEF, which has no spares, the spare report fails with "0 clusters, where at least 80 are required", and the 1.4 pin check fails on a copy with ``req_valid`` moved by one row.
+Every own check of release 1.4 passed on the base (``make compact-checks``, ``make compact-equivalence``): xcheck on the RTL and the final netlist, the scan shift through all eight chains (1,117 and 1,118 flops), SLVT 0%, the clock report (63.4 ps worst clock transition at SS), the macro clock slack, the floorplan check, the pin checks against the base revision's 1.1 DEF and against release 1.4's pins (532 pins, 0 changes), the spare report (83 clusters, reach 11.59 um, 99% within 9.25 um, at least five clusters in every quadrant stretch) and the equivalence checker: EQUIVALENT. On release 1.4's DEF, which has no spares, the spare report fails with "0 clusters, where at least 80 are required", and the 1.4 pin check fails on a copy with ``req_valid`` moved by one row.
 
 Idle power rose by 3.2 points, not the 0.4 that the plan estimated: the 166 spare flops are spread over the whole die on the ungated clock, so the tree reaches them with leaves and buffers that run in idle mode as well.
 
@@ -99,7 +99,7 @@ Layers changed                              M2 to M7, V1 to V6; M1, V7, M8, V8, 
 Scan shift, four-state reset, SLVT          8 of 8 chains; xcheck PASS on the patched RTL and the revision's
                                             netlist; 0% SLVT
 Idle power, clock report                    12.34%; worst clock transition 63.4 ps at SS
-Equivalence                                 eqcheck EQUIVALENT against the patched synthesis
+Equivalence                                 the equivalence checker: EQUIVALENT against the patched synthesis
 =========================================== =====================================================================
 
 The clock arrival misses are at the leaves of quadrants 1 and 3, where the change's term gates and their wires sit next to leaf wiring. A trial in a scratch copy with the changed nets held to M2 and M3 gave 1.856 ps, and one with five times the spacing rule gave 1.749 ps (104 pins over) for 22 ps less setup, so neither was kept. What a base-layer change would need is in the specification (Metal-only revision). Not run here: the revision's views and its release bar, which fails on an open item.

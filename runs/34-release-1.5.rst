@@ -70,7 +70,7 @@ Nets rerouted against the base       n/a                         382
 Own checks
 ----------
 
-The own checks of the five signed-off levels all passed (lane status 0), the derivative's among them: xcheck, scan shift through the eight chains, SLVT share, instance count, idle power 12.34%, clock report, macro clock slack, floorplan check, pins against the base revision's 1.1 DEF and against release 1.4 (532 pins, 0 changes), the spare report (83 clusters, 1,245 cells, 2.65% of 46,965 placed cells) and eqcheck EQUIVALENT. The revision's own checks ran in the same lane with their status kept apart:
+The own checks of the five signed-off levels all passed (lane status 0), the derivative's among them: xcheck, scan shift through the eight chains, SLVT share, instance count, idle power 12.34%, clock report, macro clock slack, floorplan check, pins against the base revision's 1.1 DEF and against release 1.4 (532 pins, 0 changes), the spare report (83 clusters, 1,245 cells, 2.65% of 46,965 placed cells) and the equivalence checker: EQUIVALENT. The revision's own checks ran in the same lane with their status kept apart:
 
 =========================================== ===================================================
 Check                                       Run 34
@@ -82,7 +82,7 @@ Spares used and left                        PASS, 201 used, 961 left
 Layers changed                              PASS, M8, V8 and M9 the same; M2 to M7, V1 to V6
 Scan shift, xcheck, SLVT, idle power        PASS; 12.34% idle
 Clock report, SS and FF                     PASS
-Equivalence with the patched RTL            eqcheck EQUIVALENT
+Equivalence with the patched RTL            the equivalence checker: EQUIVALENT
 =========================================== ===================================================
 
 CI

@@ -74,7 +74,7 @@ Spares                                       77 used, 1,085 left, none removed o
 Idle power                                   12.34% of full load
 ============================================ ============================================================
 
-``make revision-checks`` passed every check: the new cells by name, site and reason, the clock arrivals, the spare report, the GDS XOR, four-state reset on the netlist, SLVT share 0%, scan shift through all eight chains (1,117 or 1,118 flops each), idle power and the clock report (63.4 ps at SS). ``make revision-equivalence`` proved the netlist equal to the patched RTL (eqcheck, EQUIVALENT).
+``make revision-checks`` passed every check: the new cells by name, site and reason, the clock arrivals, the spare report, the GDS XOR, four-state reset on the netlist, SLVT share 0%, scan shift through all eight chains (1,117 or 1,118 flops each), idle power and the clock report (63.4 ps at SS). ``make revision-equivalence`` proved the netlist equal to the patched RTL (the equivalence checker, EQUIVALENT).
 
 The GDS XOR against the base finds 24 layers changed: the front-end layers under the new cells (Gate, GCut, Active, LIG, LISD, SDT, and LVT where low-threshold fill was taken out), V0, M1 and its pin layer, M2 to M7 and V1 to V6, and the pin layers of wells and substrate in the cells. The wells, fins, implants, V7, M8, V8 and M9 are unchanged. On the metal-only revision the same XOR finds only M2 to M7 and V1 to V6 changed, which confirms Run 33's reading that M1, V0 and the front end did not change there.
 

@@ -29,7 +29,7 @@ The make call
             fail listed: 1 figures are not in runs/signoff.csv (--record writes them): revision_changed_cells
     SIGNOFF FAIL mre_compact-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The level's rows had been written in Run 36 by two partial runs with ``--record`` that left out the ``goals`` group, which records the goal figure ``revision_changed_cells``. A failed whole run stops ``make signoff`` before the release bars, and a second call with the remaining lanes and all the bars would have ended after the session's time, so the call was stopped at 12:35 with ``mre_1g`` and ``mre_1g-revb`` in their whole runs. The revision's own checks had run in the third lane and all passed: new cells (66 added, 0 removed), clock arrivals (0.702 ps SS, 0.346 ps FF), spares (77 used, 1,085 left, none half-wired), the GDS XOR, four-state reset, SLVT 0%, scan 8 of 8 chains, idle 12.34%, the clock report, and eqcheck EQUIVALENT against the patched RTL. The own checks of the other levels did not run in this make call; they passed in Run 34 on the same final DEFs.
+The level's rows had been written in Run 36 by two partial runs with ``--record`` that left out the ``goals`` group, which records the goal figure ``revision_changed_cells``. A failed whole run stops ``make signoff`` before the release bars, and a second call with the remaining lanes and all the bars would have ended after the session's time, so the call was stopped at 12:35 with ``mre_1g`` and ``mre_1g-revb`` in their whole runs. The revision's own checks had run in the third lane and all passed: new cells (66 added, 0 removed), clock arrivals (0.702 ps SS, 0.346 ps FF), spares (77 used, 1,085 left, none half-wired), the GDS XOR, four-state reset, SLVT 0%, scan 8 of 8 chains, idle 12.34%, the clock report, and the equivalence checker's EQUIVALENT against the patched RTL. The own checks of the other levels did not run in this make call; they passed in Run 34 on the same final DEFs.
 
 ``signoff run signoff/mre_compact_eco.toml --only frozen,goals --record`` in the working build wrote the figure (66), and commit 0f339f3 holds it.
 

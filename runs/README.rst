@@ -47,4 +47,4 @@ Run  Subject                        Stage reached     WNS            TNS        
 
 The final layout of Run 10 has 40,664 standard cells (3,109 of them hold buffers and 1,028 clock buffers), 5,019 taps and 14 macros, at 55% of the core. Sign-off passed slack, electrical, clocks, placement, macros, grid, routing, drc and lvs on it.
 Rows 13 and later take sign-off's cell and macro area (no taps or fill) with its utilization; the earlier rows take the placer's figure.
-Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Run 17 is the same from the release 1.0 commit, 506a4c2, followed by the release bars of both revisions. Run 21 is ``make signoff`` from a clean checkout of the release 1.1 commit, 914506e, followed by the release bars of both revisions; Run 20 was made on the working tree at commit a69cad1. Runs 14 and 15 were made from the working tree at commits 11a6f45 and a5e69b2, before their records were committed. Runs 22 to 26 are release 1.2's, the 1 GHz grade ``mre_1g``. Run 22 timed release 1.1's base layout at 1,000 ps with OpenROAD's timer, so its WNS and TNS are that timer's, and its area is Run 21's. Runs 23 and 24 were made on the working tree before commit 1c35ef9, and Run 25 before commit 86d45d4, which hold their scripts, and their rows are the grade's. Run 26 is ``make signoff`` from a clean checkout of commit db8d523, which signed off all three configurations and ran their release bars; its row is the grade's, and both revisions of ``mre`` kept Run 21's figures. Runs 27 and 28 are release 1.3's, revision B of the grade ``mre_1g-revb``. Run 27 was made on the working tree with the scripts of commits 973299a and e166085, and its sign-off in a second checkout with the same scripts and release 1.2's testbench. Run 28 is ``make signoff`` from a clean checkout of commit 09d2294, which signed off all four configurations and ran their release bars; its row is ``mre_1g-revb``'s. Runs 29 to 32 are release 1.4's, the compact derivative ``mre_compact``. Run 29 timed Run 28's ``mre_1g-revb`` layout with laypnr's and OpenROAD's timers, and its WNS is the credit check in the flow's order and with the SPEF first. Runs 30 and 31 were made on the working tree, Run 31 with the scripts of commit d161c72, and their rows are the derivative's, whose core is 23,838 um2. Run 32 is ``make signoff`` from a clean checkout of commit 40c8eae, which signed off all five configurations, in two lanes side by side, and then their release bars; its row is ``mre_compact``'s. Run 33 is release 1.5's working build: the derivative with spare cells and its metal-only revision ``mre_compact-metal``, on the working tree with the scripts of commits 37176a2 to 875a81c. Its row gives the base's and then the revision's sign-off slacks, with the base's area. Run 34 is ``make signoff`` from a clean checkout of commit af889d0, which rebuilt every earlier DEF byte for byte, signed off the five levels and ran their release bars, and left the revision open; its row is as Run 33's. Run 35 read the metal-only revision's files of the working build (the DEFs of Run 34) for the cause of its clock-arrival shift, and laid nothing out. Run 36 is release 1.6's working build of the base-layer revision ``mre_compact-eco``, on the working tree with the scripts of commit 16f7969; its row is the revision's, with sign-off's cell and macro area. Run 37 is release 1.6's release run: ``make signoff`` from a clean checkout of commit 9918c63, stopped after the revision's whole run failed one record figure, and ``make release-bars`` in the same clone at commit 0f339f3, which passed the release bars of every signed-off level; its row is ``mre_compact-eco``'s.
+Run 16 is ``make signoff`` from a clean checkout of commit 3f68952, and both revisions were signed off in it. Run 17 is the same from the release 1.0 commit, 506a4c2, followed by the release bars of both revisions. Run 21 is ``make signoff`` from a clean checkout of the release 1.1 commit, 914506e, followed by the release bars of both revisions; Run 20 was made on the working tree at commit a69cad1. Runs 14 and 15 were made from the working tree at commits 11a6f45 and a5e69b2, before their records were committed. Runs 22 to 26 are release 1.2's, the 1 GHz grade ``mre_1g``. Run 22 timed release 1.1's base layout at 1,000 ps with OpenROAD's timer, so its WNS and TNS are that timer's, and its area is Run 21's. Runs 23 and 24 were made on the working tree before commit 1c35ef9, and Run 25 before commit 86d45d4, which hold their scripts, and their rows are the grade's. Run 26 is ``make signoff`` from a clean checkout of commit db8d523, which signed off all three configurations and ran their release bars; its row is the grade's, and both revisions of ``mre`` kept Run 21's figures. Runs 27 and 28 are release 1.3's, revision B of the grade ``mre_1g-revb``. Run 27 was made on the working tree with the scripts of commits 973299a and e166085, and its sign-off in a second checkout with the same scripts and release 1.2's testbench. Run 28 is ``make signoff`` from a clean checkout of commit 09d2294, which signed off all four configurations and ran their release bars; its row is ``mre_1g-revb``'s. Runs 29 to 32 are release 1.4's, the compact derivative ``mre_compact``. Run 29 timed Run 28's ``mre_1g-revb`` layout with the layout tool's and OpenROAD's timers, and its WNS is the credit check in the flow's order and with the SPEF first. Runs 30 and 31 were made on the working tree, Run 31 with the scripts of commit d161c72, and their rows are the derivative's, whose core is 23,838 um2. Run 32 is ``make signoff`` from a clean checkout of commit 40c8eae, which signed off all five configurations, in two lanes side by side, and then their release bars; its row is ``mre_compact``'s. Run 33 is release 1.5's working build: the derivative with spare cells and its metal-only revision ``mre_compact-metal``, on the working tree with the scripts of commits 37176a2 to 875a81c. Its row gives the base's and then the revision's sign-off slacks, with the base's area. Run 34 is ``make signoff`` from a clean checkout of commit af889d0, which rebuilt every earlier DEF byte for byte, signed off the five levels and ran their release bars, and left the revision open; its row is as Run 33's. Run 35 read the metal-only revision's files of the working build (the DEFs of Run 34) for the cause of its clock-arrival shift, and laid nothing out. Run 36 is release 1.6's working build of the base-layer revision ``mre_compact-eco``, on the working tree with the scripts of commit 16f7969; its row is the revision's, with sign-off's cell and macro area. Run 37 is release 1.6's release run: ``make signoff`` from a clean checkout of commit 9918c63, stopped after the revision's whole run failed one record figure, and ``make release-bars`` in the same clone at commit 0f339f3, which passed the release bars of every signed-off level; its row is ``mre_compact-eco``'s.
