@@ -20,7 +20,7 @@ In scan shift both clocks run at 100 MHz from one source and are timed together.
 Resets
 ------
 
-Both resets are active low and asynchronous in assertion. Each must be held for at least 8 rising edges of ``clk`` and 4 rising edges of ``apb_clk``, with both clocks running. ``rst_n`` belongs to the whole packet pipeline: the ingress pipeline, the policer and the egress partners must be reset with it, because the block restarts every credit counter at 8 and every storm mask at zero. ``apb_rst_n`` can be applied alone. Neither reset clears a table, so software loads the tables once after power-up.
+Both resets are active low and asynchronous in assertion. Each must be held for at least 8 rising edges of ``clk`` and 4 rising edges of ``apb_clk``, with both clocks running. ``rst_n`` belongs to the whole packet pipeline: the ingress pipeline, the policer and the egress partners must be reset with it, because the block restarts every credit counter at 8 and every storm mask at zero. The policer sends nothing that would be sampled at the first 4 ``clk`` edges after ``rst_n`` rises. ``apb_rst_n`` can be applied alone. Neither reset clears a table, so software loads the tables once after power-up.
 
 Port timing
 -----------

@@ -228,7 +228,7 @@ A walk ends at a node with ``last`` set, after that node's copy. It also ends at
 Queues, drops and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has a queue of 16 copies. A copy whose queue already holds 16 copies when the copy arrives is dropped, is counted in its quadrant's ``DROPS`` counter, sets its quadrant's flag ``STATUS.dropped[q]``, and is left out of the release count. A copy is never stalled by a full queue, so a port that returns no credits never holds up copies to other ports. A link sends one copy per cycle, taken from its quadrant's ports in round-robin order among those that have both a queued copy and a credit.
+Each port has a queue of 16 copies. A copy whose queue already holds 16 copies when the copy arrives is dropped, is counted in its quadrant's ``DROPS`` counter, sets its quadrant's flag ``STATUS.dropped[q]``, and is left out of the release count. A queued copy counts toward the 16 until the edge at which it is loaded into the egress register. A copy is never stalled by a full queue, so a port that returns no credits never holds up copies to other ports. A link sends one copy per cycle, taken from its quadrant's ports in round-robin order among those that have both a queued copy and a credit.
 
 Order
 ~~~~~
@@ -236,7 +236,7 @@ Order
 At each port:
 
 * bitmap copies leave in the order in which their requests were accepted;
-* list copies made from the same list node for requests to the same group leave in the order in which their requests were accepted;
+* list copies made from the same list node, reached after the same number of node reads, for requests to the same group leave in the order in which their requests were accepted;
 * there is no order between a bitmap copy and a list copy, nor between list copies made from different nodes or for different groups, even where two groups' lists share nodes.
 
 So two requests A then B to a group whose list visits port 5 twice (nodes 1 and 2) may give A1, B1, A2, B2 at port 5, but never B1 before A1 nor B2 before A2.
@@ -261,7 +261,7 @@ The engine stalls requests only while a walk has no free context, a table access
 Table access over APB
 ---------------------
 
-The slave follows APB3. It adds wait states while an access crosses into the core clock, typically 5 to 7 ``apb_clk`` cycles per access. Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored.
+The slave follows APB3. It adds wait states while an access crosses into the core clock. An access has at most 5 wait states, and at most 11 - k, so 10 at most, when its setup phase is in the k-th of the first 5 ``apb_clk`` cycles after ``apb_rst_n`` rises: the slave's own reset is released 4 ``apb_clk`` edges after the pin, or 5 when its synchronizer resolves a cycle late, and the slave takes an access that is under way at the next edge. Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored.
 
 ================= =================== ========== ==================================================
 Address           Table               Access     Word
@@ -281,11 +281,11 @@ Address           Table               Access     Word
 other                                 error      PSLVERR, no effect, reads 0
 ================= =================== ========== ==================================================
 
-A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. Software writes the low word first. One hold register serves every 64-bit table, and ``rst_n`` clears it. Unused register bits read 0, and ``target[5]`` of a LAG target is ignored. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
+A 64-bit entry is written in two accesses: a write of the low word (+0) is held, and a write of the high word (+4) writes the whole entry with the held low word. A write of the high word leaves the hold register as it is. Software writes the low word first. One hold register serves every 64-bit table, and ``rst_n`` clears it. Unused register bits read 0, and ``target[5]`` of a LAG target is ignored. A read of either word reads the entry and returns that half. A read of a list node returns the stored data bits, uncorrected. Writes to read-only registers have no effect and no error. The flip registers are for testing the code: the check bits are computed from the written data, and both flips are then applied before the word is stored. They reset to zero with ``rst_n``, as do ``STATUS`` and the ``DROPS`` counters.
 
-``STATUS`` holds seven sticky flags. Bits 2:0 are set by the walk events described under List copies. Bit ``3 + q``, ``dropped[q]``, is set in every core cycle in which quadrant ``q`` drops a copy for a full queue, which is the same event that counts in ``DROPS q``. Every flag stays set until a write with a one in its bit clears it, and a zero leaves it as it is. So software that polls ``STATUS`` learns of a drop without reading the four counters, and clears the flag of each quadrant it has dealt with (for example a write of 0x20 clears ``dropped[2]`` alone). A write to ``DROPS q`` clears the counter and leaves ``dropped[q]`` alone. A drop in the cycle in which a clearing write takes effect is covered under Requests that meet.
+``STATUS`` holds seven sticky flags. Bits 2:0 are set by the walk events described under List copies. Bit ``3 + q``, ``dropped[q]``, is set in every core cycle in which quadrant ``q`` drops a copy for a full queue, which is the same event that counts in ``DROPS q``. A ``STATUS`` or ``DROPS`` read whose setup phase comes after a request's release sees every flag and drop of that request. Every flag stays set until a write with a one in its bit clears it, and a zero leaves it as it is. So software that polls ``STATUS`` learns of a drop without reading the four counters, and clears the flag of each quadrant it has dealt with (for example a write of 0x20 clears ``dropped[2]`` alone). A write to ``DROPS q`` clears the counter and leaves ``dropped[q]`` alone. A drop in the cycle in which a clearing write takes effect is covered under Requests that meet.
 
-An access completes with ``PSLVERR`` high, no effect and read data 0 when its address is not mapped or when the core is in reset. After ``rst_n`` is released, accesses may still complete with an error for up to 5 ``apb_clk`` cycles, and then complete normally. While ``apb_rst_n`` is asserted ``apb_pready`` stays low, so no access completes.
+An access completes with ``PSLVERR`` high, no effect and read data 0 when its address is not mapped or when it starts while the core is in reset. An access in progress when ``rst_n`` falls completes normally or with ``PSLVERR``, and a write answered with ``PSLVERR`` may have been performed. After ``rst_n`` is released, accesses may still complete with an error for up to 5 ``apb_clk`` cycles, and then complete normally. While ``apb_rst_n`` is asserted ``apb_pready`` stays low, so no access completes.
 
 Resets
 ------
@@ -297,11 +297,14 @@ Reset           What it does
                 sent are dropped; credit counters restart at 8, storm masks at zero, ``DROPS`` at zero and every
                 flag of ``STATUS``, the drop flags included, at zero.
                 ``req_ready``, every ``egN_valid`` and ``rel_valid`` fall as soon as ``rst_n`` falls, before the next
-                edge. Requests, policer updates and credits are ignored while it is asserted. The egress partners,
-                the policer and the ingress pipeline are reset with the core. APB accesses complete with PSLVERR.
+                edge. Requests, policer updates and credits are ignored while it is asserted and after its release
+                until the first edge at which ``req_ready`` is high. The egress partners, the policer and the
+                ingress pipeline are reset with the core. How APB accesses complete around it is given under
+                Table access over APB.
 ``apb_rst_n``   Resets the APB slave. ``apb_pready`` falls as soon as ``apb_rst_n`` falls. An access in progress is
                 abandoned: if it had already reached the core it is performed but not answered, otherwise not.
-                The packet path is not disturbed.
+                The packet path is not disturbed. The hold register, the flip registers, ``STATUS`` and ``DROPS``
+                keep their values.
 =============== ================================================================================================
 
 Each reset must be held low for at least 8 rising edges of ``clk`` and 4 rising edges of ``apb_clk``, with both clocks running. That covers the two-stage synchronizer, the two further reset flops, one edge for each of the two levels of clock gates, and the synchronizer on the other side of the APB crossing. Neither reset clears a table.
@@ -335,6 +338,11 @@ Drop in quadrant ``q`` as a write clearing ``dropped[q]`` lands  The flag stays 
                                                                  setup phase and before it completes. So a drop before the
                                                                  setup phase is cleared, a drop after completion stays flagged,
                                                                  and a drop in between may leave the flag set or clear.
+Drop in quadrant ``q`` as a write to ``DROPS q`` lands           The drop counts, and the counter restarts at 1. A ``DROPS``
+                                                                 write takes effect at one ``clk`` edge after its setup phase
+                                                                 and before it completes. A drop before the setup phase is
+                                                                 cleared, a drop after completion counts, and a drop in between
+                                                                 may count or not.
 ================================================================ ===============================================================
 
 Scan
